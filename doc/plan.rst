@@ -565,9 +565,12 @@ the reset synchronizers are bypassed, so ``rst_n`` and ``cfg_rst_n`` are control
 Floorplan
 ---------
 
-The outline is a rectangle with an aspect ratio of 1.6:1, its long edge south against the hub. It is
-sized for a starting utilization of 52%, counting the eight SRAMs and the synthesized cells with scan
-flops. The final figures are in runs/ from the trial synthesis.
+The outline is a rectangle with an aspect ratio of 1.6:1, its long edge south against the hub. It was
+sized once, at the RTL freeze, for a starting utilization of 52%, counting the eight SRAMs and the
+synthesized cells with scan flops. The derivation is given at the end of this section. The core is fixed
+at those figures in the floorplan settings (``core_width``, ``core_height``), so a later netlist moves
+neither the outline nor the pins that the chip places against it. The floorplan stage and the floorplan
+check report the utilization that the fixed outline gives the netlist at hand.
 
 The lane stack sits against the north edge and leaves a south band of about 300 um. Each lane is one
 horizontal row pair. Its lower row holds ``u_frame_ping`` and ``u_acc_cross`` flipped (MX) with their
@@ -603,8 +606,12 @@ met. The BIST unit therefore sits in the east street, next to the memories' pins
 street is 100 um wide. The overflow then fell to between 40 and 69 tracks over three placement seeds.
 
 The frozen synthesis gives 795,834 um2 of cells with scan flops counted, and the eight SRAMs take
-745,444 um2. At 52% and 1.6:1 this sets the core to 2,177.76 x 1,360.80 um. Two SRAMs side by side take
-1,569 um of that width, and the rest is shared by the streets. Two row pairs of 2 x 118.78 um plus a
+745,444 um2, together 1,541,278 um2. At 52% the core needs 2,963,996 um2. At 1.6:1 that is
+2,177.70 x 1,361.06 um, which the site grid (0.48 um columns, 3.78 um rows) rounds to
+2,177.76 x 1,360.80 um, or 2,963,496 um2 at 52.01%. A margin of 10 um, rounded up to the grid
+(10.08 um and 11.34 um), gives a die of 2,197.92 x 1,383.48 um, 3,040,778 um2, within the
+specification's limit of 3,041,000 um2. Two SRAMs side by side take 1,569 um of the core's width, and
+the rest is shared by the streets. Two row pairs of 2 x 118.78 um plus a
 channel of about 260 um each, the 50 um gap and a south band of about 310 um fill the height. The SRAMs keep a halo of at least 20 um. On the south edge, from west to east, the pins are:
 phase stream A, phase stream B, the BIST bus and the spur records, in the order of the hub's pin list
 that the project keeps. The register port, clocks, reset and scan pins are on the west edge.

@@ -25,7 +25,20 @@ foreach lib [$db getLibs] {
 set site_width [expr {[$row_site getWidth] / double($dbu)}]
 set row_height [expr {[$row_site getHeight] / double($dbu)}]
 
-# Sum the cell area, counting each flop as the scan flop that replaces it
+# Check that the fixed core lies on the site grid
+foreach {name length pitch} [list core_width $core_width $site_width core_height $core_height $row_height] {
+    if {abs($length / $pitch - round($length / $pitch)) > 1e-6} {
+        error "floorplan: $name $length um is not a multiple of $pitch um"
+    }
+}
+set margin_x [expr {ceil($core_margin / $site_width) * $site_width}]
+set margin_y [expr {ceil($core_margin / $row_height) * $row_height}]
+set core_llx $margin_x
+set core_lly $margin_y
+set core_urx [expr {$core_llx + $core_width}]
+set core_ury [expr {$core_lly + $core_height}]
+
+# Report the utilization of this netlist, counting each flop as the scan flop that replaces it
 set cell_area 0.0
 set macro_area 0.0
 set scan_flops 0
@@ -42,17 +55,6 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
 }
 puts [format "floorplan: cells %.0f um2 (%d scan flops), macros %.0f um2" $cell_area $scan_flops $macro_area]
-
-# Size the core from the utilization and the aspect ratio
-set core_area [expr {($cell_area + $macro_area) / ($core_utilization / 100.0)}]
-set core_width [expr {round(sqrt($core_area * $core_aspect) / $site_width) * $site_width}]
-set core_height [expr {round($core_width / $core_aspect / $row_height) * $row_height}]
-set margin_x [expr {ceil($core_margin / $site_width) * $site_width}]
-set margin_y [expr {ceil($core_margin / $row_height) * $row_height}]
-set core_llx $margin_x
-set core_lly $margin_y
-set core_urx [expr {$core_llx + $core_width}]
-set core_ury [expr {$core_lly + $core_height}]
 puts [format "floorplan: core %.2f x %.2f um, utilization %.1f%%" $core_width $core_height \
     [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 

@@ -12,9 +12,11 @@ set site CoreSite
 set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set thread_count 4
 
-# Floorplan: outline
-set core_utilization 52
-set core_aspect 1.6
+# Floorplan: outline, fixed at the RTL freeze
+# The core was sized once from the frozen synthesis at 52% starting utilization and 1.6:1. It no longer
+# follows the netlist, so that the chip's placement against the outline and the pins holds.
+set core_width 2177.76
+set core_height 1360.80
 set core_margin 10
 
 # Floorplan: macro stack, nominal sizes in um

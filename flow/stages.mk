@@ -85,4 +85,14 @@ check-floorplan-selftest:
 	@grep -q "south order" $(SPD_BUILD)/check_floorplan_selftest.log \
 	    || { cat $(SPD_BUILD)/check_floorplan_selftest.log; echo "check-floorplan-selftest: failed for another reason"; exit 1; }
 	@grep "south order" $(SPD_BUILD)/check_floorplan_selftest.log
+	@echo "check-floorplan-selftest: settings with the core one site wider than the frozen outline"
+	@sed 's/^set core_width 2177.76$$/set core_width 2178.24/' $(FLOW_SETTINGS) > $(SPD_BUILD)/settings_wide.tcl
+	@! cmp -s $(FLOW_SETTINGS) $(SPD_BUILD)/settings_wide.tcl \
+	    || { echo "check-floorplan-selftest: the core_width line was not found"; exit 1; }
+	@if python3 scripts/check_floorplan.py --settings $(SPD_BUILD)/settings_wide.tcl --only settings \
+	    > $(SPD_BUILD)/check_floorplan_selftest.log 2>&1; then \
+	    cat $(SPD_BUILD)/check_floorplan_selftest.log; echo "check-floorplan-selftest: the check passed a bad input"; exit 1; fi
+	@grep -q "settings: MISS: core 2178.24" $(SPD_BUILD)/check_floorplan_selftest.log \
+	    || { cat $(SPD_BUILD)/check_floorplan_selftest.log; echo "check-floorplan-selftest: failed for another reason"; exit 1; }
+	@grep "MISS" $(SPD_BUILD)/check_floorplan_selftest.log
 	@echo "check-floorplan-selftest: refused as expected"

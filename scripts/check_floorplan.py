@@ -6,11 +6,12 @@ import fnmatch
 import os
 import re
 import sys
+import tomllib
 from collections import defaultdict
 
 # Targets of the specification
-UTILIZATION_PCT = 52.0
-UTILIZATION_TOLERANCE_PCT = 1.5
+FROZEN_CORE_UM = (2177.76, 1360.80)
+LIMITS_FILE = "signoff/spd.limits.toml"
 ASPECT = 1.6
 ASPECT_TOLERANCE = 0.02
 MIN_HALO_UM = 20.0
@@ -186,10 +187,9 @@ def macro_names(layout):
 
 def check_settings(report, settings):
     group = "settings"
-    report.check(group, float(settings.get("core_utilization", 0)) == UTILIZATION_PCT,
-                 f"core_utilization {settings.get('core_utilization')} against {UTILIZATION_PCT}")
-    report.check(group, float(settings.get("core_aspect", 0)) == ASPECT,
-                 f"core_aspect {settings.get('core_aspect')} against {ASPECT}")
+    core = (float(settings.get("core_width", 0)), float(settings.get("core_height", 0)))
+    report.check(group, core == FROZEN_CORE_UM,
+                 f"core {core[0]:.2f} x {core[1]:.2f} um against the frozen {FROZEN_CORE_UM[0]:.2f} x {FROZEN_CORE_UM[1]:.2f}")
     report.check(group, float(settings.get("macro_halo", 0)) >= MIN_HALO_UM,
                  f"macro_halo {settings.get('macro_halo')} um, at least {MIN_HALO_UM}")
     report.check(group, int(settings.get("scan_chains", 0)) == CHAINS,
@@ -202,20 +202,39 @@ def check_settings(report, settings):
                  f"signal layers {low} to {high} within {SIGNAL_LAYERS[0]} to {SIGNAL_LAYERS[-1]}")
 
 
+def die_area_limit():
+    with open(LIMITS_FILE, "rb") as limits_file:
+        limits = tomllib.load(limits_file)
+    bounds = [goal["max"] for goal in limits.get("goal", []) if goal.get("figure") == "die_area_um2"]
+    if len(bounds) != 1:
+        raise SystemExit(f"check_floorplan: {LIMITS_FILE} has {len(bounds)} die_area_um2 goals, expected 1")
+    return float(bounds[0])
+
+
 def check_outline(report, layout, sizes):
     group = "outline"
     core = core_box(layout, sizes)
     width, height = core[2] - core[0], core[3] - core[1]
+    report.check(group, abs(width - FROZEN_CORE_UM[0]) < 0.005 and abs(height - FROZEN_CORE_UM[1]) < 0.005,
+                 f"core {width:.2f} x {height:.2f} um against the frozen {FROZEN_CORE_UM[0]:.2f} x {FROZEN_CORE_UM[1]:.2f}")
     report.check(group, abs(width / height - ASPECT) <= ASPECT_TOLERANCE,
-                 f"core {width:.2f} x {height:.2f} um, aspect {width / height:.3f} against {ASPECT}")
+                 f"core aspect {width / height:.3f} against {ASPECT}")
     report.check(group, width > height, "long edge on the south")
-    area = 0.0
+    die_width, die_height = layout.die[2] - layout.die[0], layout.die[3] - layout.die[1]
+    limit = die_area_limit()
+    report.check(group, die_width * die_height <= limit,
+                 f"die {die_width:.2f} x {die_height:.2f} um, {die_width * die_height:,.0f} um2, at most {limit:,.0f}")
+
+    # Report the utilization that the fixed outline gives this netlist
+    cell_area = macro_area = 0.0
     for name, component in layout.components.items():
         master_width, master_height = sizes[component[0]]
-        area += master_width * master_height
-    utilization = 100.0 * area / (width * height)
-    report.check(group, abs(utilization - UTILIZATION_PCT) <= UTILIZATION_TOLERANCE_PCT,
-                 f"utilization {utilization:.2f}% against {UTILIZATION_PCT} +- {UTILIZATION_TOLERANCE_PCT}")
+        if component[0].startswith("RM_IHPSG13_"):
+            macro_area += master_width * master_height
+        else:
+            cell_area += master_width * master_height
+    print(f"check_floorplan: {group}: utilization {100.0 * (cell_area + macro_area) / (width * height):.2f}% "
+          f"(cells {cell_area:,.0f} um2, memories {macro_area:,.0f} um2)")
 
 
 def check_macros(report, layout, sizes):
@@ -418,7 +437,8 @@ def main():
         check_chains(report, placed, settings)
     if layout and wanted("layers"):
         check_layers(report, layout)
-    if not floorplan and not placed:
+    if not floorplan and not placed and any(wanted(group) for group in ("outline", "macros", "keepouts", "pins",
+                                                                      "scan", "layers")):
         report.check("inputs", False, "no DEF given")
 
     if report.misses:
