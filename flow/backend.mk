@@ -10,8 +10,9 @@ STAGE_DETAIL_ROUTE := $(SPD_BUILD)/09_detail_route
 STAGE_ECO := $(SPD_BUILD)/10_eco
 STAGE_FINAL := $(SPD_BUILD)/final
 IMAGE_LAYOUT := doc/images/spd_layout.png
+IMAGE_FLOORPLAN := doc/images/spd_floorplan.png
 
-.PHONY: cts route eco final gds layout-picture
+.PHONY: cts route eco final gds layout-picture floorplan-picture
 
 cts: $(STAGE_CTS)/spd.odb
 route: $(STAGE_DETAIL_ROUTE)/spd.odb
@@ -19,6 +20,7 @@ eco: $(STAGE_ECO)/spd.odb
 final: $(STAGE_FINAL)/spd.odb
 gds: $(STAGE_FINAL)/spd.gds
 layout-picture: $(IMAGE_LAYOUT)
+floorplan-picture: $(IMAGE_FLOORPLAN)
 
 # Run one back-end stage from the checkpoint before: $(1) stage folder, $(2) script, $(3) previous stage
 # folder, $(4) time limit in seconds. The stamp holds the checksums of the script, both settings files, the
@@ -77,4 +79,12 @@ $(IMAGE_LAYOUT): $(STAGE_FINAL)/spd.def flow/backend.mk
 	timeout 900 $(PNR_PY) -exit -no_init $(STAGE_FINAL)/picture.tcl > $(STAGE_FINAL)/picture.log 2>&1 \
 	|| { tail -20 $(STAGE_FINAL)/picture.log; exit 1; }
 	@size=$$(stat -c %s $@); echo "picture: $@ $$size bytes"; \
+	test $$size -gt 0 -a $$size -lt 307200 || { echo "picture: $@ is not between 0 and 300 KB"; exit 1; }
+
+# Floorplan picture of the final DEF, with the memories named, the cells coloured by unit and the pins by
+# interface group, and no routing. The PNG is committed, and this target remakes it.
+$(IMAGE_FLOORPLAN): $(STAGE_FINAL)/spd.def flow/floorplan_picture.py $(CELL_LEFS)
+	@mkdir -p $(dir $(IMAGE_FLOORPLAN))
+	$(PYTHON_EXE) flow/floorplan_picture.py $(STAGE_FINAL)/spd.def $(addprefix --lef ,$(CELL_LEFS)) --out $@
+	@size=$$(stat -c %s $@); \
 	test $$size -gt 0 -a $$size -lt 307200 || { echo "picture: $@ is not between 0 and 300 KB"; exit 1; }
