@@ -5,14 +5,43 @@ FINAL_DIR  ?= $(BUILD)/final
 PYTHON_EXE ?= python3
 OPENROAD   ?= openroad
 
-.PHONY: power four-state four-state-selftest check-top-metal check-top-metal-selftest \
+.PHONY: power power-estimate power-selftest cell-count four-state four-state-selftest check-top-metal check-top-metal-selftest \
         scan-shift scan-shift-selftest ir-drop
 
-# Idle, one-lane and clock-gating figures from the workload, idle and one-lane runs
+# Idle, one-lane and clock-gating figures from the workload, idle and one-lane runs, on the routed block
+POWER_COMMAND = $(PYTHON) scripts/power.py --simulator "$(SIM_RUN)" --netlist-options="$(SIM_NETLIST_OPTIONS)" \
+    --openroad $(OPENROAD) --sdc $(SDC_FUNC)
+
 power:
-	$(PYTHON) scripts/power.py --out $(CHECKS_DIR)/power --simulator "$(SIM_RUN)" \
-	    --netlist-options="$(SIM_NETLIST_OPTIONS)" --openroad $(OPENROAD) \
-	    --routed-def $(FINAL_DIR)/$(TOP).def --placed-def $(STAGE_DETAIL_PLACE)/$(TOP).def --sdc $(SDC_FUNC)
+	$(POWER_COMMAND) --out $(CHECKS_DIR)/power --routed-def $(FINAL_DIR)/$(TOP).def
+
+# Figures from the legalized placement before routing, an estimate that never passes
+power-estimate:
+	$(POWER_COMMAND) --out $(CHECKS_DIR)/power_estimate --placed-estimate $(STAGE_DETAIL_PLACE)/$(TOP).def
+
+# The power check must refuse a build without a routed layout, and a layout that no extraction was made from
+POWER_BAD := $(CHECKS_DIR)/power_selftest
+power-selftest:
+	@mkdir -p $(POWER_BAD)
+	@echo "power-selftest: build without a routed layout"
+	@if $(POWER_COMMAND) --out $(POWER_BAD)/no_def --routed-def $(POWER_BAD)/missing/$(TOP).def \
+	    > $(POWER_BAD)/no_def.log 2>&1; then \
+	    cat $(POWER_BAD)/no_def.log; echo "power-selftest: the check passed a bad input"; exit 1; fi
+	@grep -q "FAIL routed layout .* is missing" $(POWER_BAD)/no_def.log \
+	    || { cat $(POWER_BAD)/no_def.log; echo "power-selftest: failed for another reason"; exit 1; }
+	@grep "FAIL" $(POWER_BAD)/no_def.log
+	@echo "power-selftest: layout without extracted parasitics"
+	@if $(POWER_COMMAND) --out $(POWER_BAD)/no_spef --routed-def tests/cases/floorplan_pins_swapped.def \
+	    > $(POWER_BAD)/no_spef.log 2>&1; then \
+	    cat $(POWER_BAD)/no_spef.log; echo "power-selftest: the check passed a bad input"; exit 1; fi
+	@grep -q "FAIL no parasitics .* were extracted from" $(POWER_BAD)/no_spef.log \
+	    || { cat $(POWER_BAD)/no_spef.log; echo "power-selftest: failed for another reason"; exit 1; }
+	@grep "FAIL" $(POWER_BAD)/no_spef.log
+	@echo "power-selftest: refused as expected"
+
+# Placed standard cells of the routed block by kind and by unit
+cell-count:
+	$(PYTHON) scripts/cell_count.py $(FINAL_DIR)/$(TOP).def --out $(CHECKS_DIR)/cell_count.txt
 
 # No control output unknown after both resets, from power-up
 four-state:

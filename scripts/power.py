@@ -67,26 +67,27 @@ def bench_errors(text):
 
 
 def pick_layout(args):
-    if Path(args.routed_def).is_file():
-        return Path(args.routed_def), True
-    if Path(args.placed_def).is_file():
-        say(f"no routed layout at {args.routed_def}, so the placed one stands in")
-        return Path(args.placed_def), False
-    fail(f"neither {args.routed_def} nor {args.placed_def} exists")
+    if args.placed_estimate:
+        if not Path(args.placed_estimate).is_file():
+            fail(f"placed layout {args.placed_estimate} is missing")
+        say(f"ESTIMATE only: the placed layout {args.placed_estimate} with estimated parasitics")
+        return Path(args.placed_estimate), False
+    if not Path(args.routed_def).is_file():
+        fail(f"routed layout {args.routed_def} is missing")
+    return Path(args.routed_def), True
 
 
 def pick_parasitics(args, layout, routed):
     """Signoff's typical extraction of this very layout: its run holds the layout it extracted."""
-    if args.spef:
-        return Path(args.spef)
     if not routed:
         return None
+    if args.spef:
+        return Path(args.spef)
     for path in sorted(Path(path) for path in glob.glob(args.spef_glob)):
         extracted = path.parent.parent / "layout" / "final.def"
         if extracted.is_file() and filecmp.cmp(extracted, layout, shallow=False):
             return path
-    say(f"no extraction matching {args.spef_glob} was made from {layout}")
-    return None
+    fail(f"no parasitics matching {args.spef_glob} were extracted from {layout}")
 
 
 def main():
@@ -96,7 +97,8 @@ def main():
     parser.add_argument("--netlist-options", default="", help="simulator options for a gate-level netlist")
     parser.add_argument("--openroad", default="openroad")
     parser.add_argument("--routed-def", default="build/spd/final/spd.def")
-    parser.add_argument("--placed-def", default="build/spd/06_detail_place/spd.def")
+    parser.add_argument("--placed-estimate", metavar="DEF",
+                        help="estimate from this placed layout instead; gives figures and never a pass")
     parser.add_argument("--spef", default="", help="parasitics to use instead of the extracted ones")
     parser.add_argument("--spef-glob", default="build/signoff/*/parasitics/typ_1p20V_25C.spef")
     parser.add_argument("--sdc", default="constraints/spd_func.sdc")
@@ -120,7 +122,7 @@ def main():
     snapshot = out / "layout.def"
     shutil.copy2(layout, snapshot)
     spef = pick_parasitics(args, snapshot, routed)
-    if spef is not None and not spef.is_file():
+    if routed and not spef.is_file():
         fail(f"parasitics {spef} are missing")
     parasitics = out / "parasitics.spef"
     parasitics.unlink(missing_ok=True)
@@ -228,7 +230,8 @@ def main():
         good = value >= limit if name == "gated_flops_pct" else value <= limit
         misses += not good
         bound = ">=" if name == "gated_flops_pct" else "<="
-        lines.append(f"{name} {value:.1f} {'PASS' if good else 'FAIL'} (limit {bound} {limit:g})")
+        verdict = ("PASS" if good else "FAIL") if routed else ("within" if good else "over")
+        lines.append(f"{name} {value:.1f} {verdict} (limit {bound} {limit:g})")
     if not layout.is_file() or not filecmp.cmp(layout, snapshot, shallow=False):
         misses += 1
         lines.append(f"layout FAIL ({layout} changed during the run)")
@@ -240,6 +243,9 @@ def main():
         print(line, flush=True)
     if misses:
         fail(f"{misses} results miss, see {out / 'power.txt'}")
+    if not routed:
+        say("ESTIMATE from the placed layout, not a result of the routed block")
+        return
     say("PASS")
 
 
