@@ -562,6 +562,47 @@ are stitched by location into eight chains of equal length within 2%, from ``sca
 clock in shift through their test enable. No chain ends on a synchronizer's first stage. In test mode
 the reset synchronizers are bypassed, so ``rst_n`` and ``cfg_rst_n`` are controllable.
 
+Size
+----
+
+The first plan estimated about 32,000 cells. At two lanes, which the eight SRAMs and the one-lane power
+target need, the routed block holds about 56,000 placed standard cells, fillers and decaps apart. The
+lanes and the zoom units hold about 90% of its logic and flops, and about 72% of all placed cells, since
+the buffers that timing repair, the clock tree and the scan enable tree add carry no unit in their names.
+``make cell-count`` reports the count of the final DEF by kind and by unit. For the routed block of
+commit ``108ff70`` it gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cells
+   * - logic and flops
+     - 45,029
+   * - repair buffers and resized gates
+     - 5,834
+   * - tie cells
+     - 1,757
+   * - clock tree buffers
+     - 1,373
+   * - hold buffers
+     - 1,006
+   * - scan enable tree
+     - 676
+   * - port buffers
+     - 265
+   * - clock gates
+     - 60
+   * - antenna diodes
+     - 22
+   * - all standard cells
+     - 56,022
+
+Of the logic and flops, the two lanes hold 13,221 and 13,274 cells and the two zoom units 6,943 and
+6,934, together 40,372. The register file, record arbiter, BIST unit, sequencer, register port and input
+stage hold the other 4,657. Synthesis gives 47,517 cells, which the sign-off size check compares with the
+specification's ceiling.
+
 Floorplan
 ---------
 
