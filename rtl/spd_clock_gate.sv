@@ -13,6 +13,9 @@ module spd_clock_gate (
     // Open while reset is asserted, so that gated flops see a clock edge during reset
     assign gate_enable = enable | ~rst_n;
 
+    // Check that the gate is open in every cycle of reset
+    gate_open_in_reset: assert property (@(posedge clk) !rst_n |-> gate_enable);
+
     sg13g2_slgcp_1 u_cell (
         .CLK  (clk),
         .GATE (gate_enable),

@@ -157,6 +157,16 @@ module spd_lane #(
         .gated_clk   (lane_clk)
     );
 
+    // Check that the lane clock stops within one edge of the lane's last work or reset. The enable is
+    // computed from the cycle before, so one edge after the last access or busy cycle is allowed. As in
+    // every check below, an unknown state before the first reset is passed over.
+    let lane_busy = !rst_n | step_start | abort | sample_valid | bist_en | mem_hold | (|men_q)
+                  | (|capture_enable) | engine_gate_enable | engine_start_q | test_start_q | test_pending
+                  | testing | frame_dropped;
+
+    lane_clock_follows_work: assert property (@(posedge lane_clk) disable iff (rst_n !== 1'b1 || scan_en)
+        (lane_busy | $past(lane_busy)) !== 1'b0);
+
     always_ff @(posedge lane_clk or negedge rst_n) begin
         if (!rst_n) begin
             lane_done <= 1'b1;
@@ -302,6 +312,10 @@ module spd_lane #(
             .test_enable (scan_en),
             .gated_clk   (capture_clk[m])
         );
+
+        // Check that the memory is clocked only in reset or for an access issued to it
+        memory_clock_follows_access: assert property (@(posedge memory_clk[m])
+            disable iff (rst_n !== 1'b1 || scan_en) (!rst_n | men_q[m] | bist_men[m]) !== 1'b0);
     end
 
     // Capture the read words at the memory pins
@@ -404,6 +418,12 @@ module spd_lane #(
         .gated_clk   (engine_clk)
     );
 
+    // Check that the engine clock stops within one edge of the engine's last busy cycle or reset
+    let engine_busy = !rst_n | engine_start_q | test_start_q | fft_busy | accum_busy | test_busy;
+
+    engine_clock_follows_work: assert property (@(posedge engine_clk) disable iff (rst_n !== 1'b1 || scan_en)
+        (engine_busy | $past(engine_busy)) !== 1'b0);
+
     assign frame_word = engine_sel ? pong_word : ping_word;
 
     spd_fft u_fft (
@@ -447,6 +467,11 @@ module spd_lane #(
         .re   (mul_re),
         .im   (mul_im)
     );
+
+    // Check that a product changes only three engine cycles after a load, so that the multiplier
+    // toggles only for the products that the transform and the test take
+    product_follows_load: assert property (@(posedge engine_clk) disable iff (rst_n !== 1'b1)
+        $changed(mul_re) || $changed(mul_im) |-> $past(mul_load, 3));
 
     spd_accum u_accum (
         .clk           (engine_clk),

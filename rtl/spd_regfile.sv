@@ -154,6 +154,22 @@ module spd_regfile #(
         );
     end
 
+    // Check that each register is clocked only in reset or at the end of the cycle that commits its own
+    // write. An unknown state before the first reset is passed over.
+    for (genvar gate = 0; gate < GATES; gate++) begin : g_write_check
+        localparam logic [7:0] ADDRESS = (gate == G_OFFSETS)   ? ADDR_OFFSETS
+                                       : (gate == G_DECIM)     ? ADDR_DECIM
+                                       : (gate == G_FRAMES)    ? ADDR_FRAMES
+                                       : (gate == G_FRACTION)  ? ADDR_FRACTION
+                                       : (gate == G_THRESHOLD) ? ADDR_THRESHOLD
+                                       : (gate == G_FLOOR)     ? ADDR_FLOOR
+                                       : 8'h10 + 8'(gate - G_TABLE);
+
+        register_clock_follows_write: assert property (@(posedge write_clk[gate])
+            disable iff (rst_n !== 1'b1 || scan_en)
+            (!rst_n | (commit & command_we & (command_addr == ADDRESS))) !== 1'b0);
+    end
+
     // Limit the ranged settings as they are written
     always_ff @(posedge write_clk[G_OFFSETS] or negedge rst_n) begin
         if (!rst_n) begin
@@ -257,6 +273,10 @@ module spd_regfile #(
         .test_enable (scan_en),
         .gated_clk   (dropped_clk)
     );
+
+    // Check that the counter is clocked only in reset, for a drop or for a write of DROPPED
+    dropped_clock_follows_drop: assert property (@(posedge dropped_clk) disable iff (rst_n !== 1'b1 || scan_en)
+        (!rst_n | (|drop_event) | write_dropped) !== 1'b0);
 
     always_ff @(posedge dropped_clk or negedge rst_n) begin
         if (!rst_n) begin

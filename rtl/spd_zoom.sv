@@ -135,6 +135,13 @@ module spd_zoom (
         .gated_clk   (gated_clk)
     );
 
+    // Check that the clock runs only in reset or while a pair, a window product or a step restart is in
+    // flight. The sampled reset is still low on the edge that releases the synchronized reset, and an
+    // unknown state before the first reset is passed over.
+    zoom_clock_follows_work: assert property (@(posedge gated_clk) disable iff (rst_n !== 1'b1 || scan_en)
+        (!rst_n | start | step_clear | (|pipe) | (|decim_pipe) | window_pending | mul_valid | sum_valid
+         | product_valid | sample_valid_q) !== 1'b0);
+
     // Track each pair through the slots
     always_ff @(posedge gated_clk or negedge rst_n) begin
         if (!rst_n) begin
