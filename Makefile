@@ -110,6 +110,7 @@ signoff-early: place
 ci:
 	bash scripts/ci.sh
 -include scripts/checks.mk
+-include scripts/mutants.mk
 -include flow/backend.mk
 -include flow/views.mk
 -include tests/long_sim.mk

@@ -60,39 +60,151 @@ sign-off run recorded in runs/ gave 100% of lines and branches.
 Mutants
 -------
 
-The sign-off command draws 30 mutants over all modules and 20 more in control logic. With its default draw
-the bench catches 28 of 30 and 16 of 20 (bars: 26 and 14). Every survivor was rerun on all twelve runs from a
-random start and from zeros. None of those below changes a port under inputs that the interface
-specification allows.
+The sign-off command draws 30 mutants over all modules and 20 more in control logic, and the bench must catch
+26 and 14 of them. Three draws were run on the RTL of the working tree with the assertions below, based on
+commit ``e1ef82b``, each with ``signoff run signoff/spd.toml --only mutants -j 4 --out DIR``, adding
+``--seed 2`` or ``--seed 3`` for the other draws.
 
 .. list-table::
    :header-rows: 1
 
-   * - Survivor
-     - Why no test at the ports shows it
-   * - clock-gate enables of the zoom unit and the lane stuck at 1, or a redundant term of them changed
-     - the gate opens in more cycles, and every flop behind it has its own enable or reset, so only power changes
-   * - the dropped-frame counter and the drop condition
-     - a frame is dropped only when one completes while the engine is busy, and the engine's 4,647 cycles per frame
-       are below the shortest fill of 8,192 cycles, so no frame is ever dropped
-   * - the multiplier's operand load stuck at 1
-     - every used result is taken three cycles after a cycle in which the load is high anyway
-   * - the FFT's read of the drain period kept on
-     - the extra reads reach no written word and do not change the memory
-   * - the coherence test's issue condition
-     - only the cycle in which a record leaves changes, and the interface gives no cycle for a record
+   * - Draw
+     - All modules
+     - Control logic
+     - Verdict
+   * - default
+     - 28 of 30 (one more proved equivalent)
+     - 16 of 20
+     - pass
+   * - ``--seed 2``
+     - 27 of 30 (one set aside)
+     - 13 of 20
+     - fail, one below the control bar
+   * - ``--seed 3``
+     - 26 of 30
+     - 16 of 20 (one set aside)
+     - pass
 
-Two other draws were run on the bench of commit ``593f030``. With ``--seed 3`` the bench catches 26 of 30
-and 16 of 20, which passes both bars. With ``--seed 2`` it catches 27 of 30 but only 13 of 20 in control
-logic, below the bar of 14. The seven control survivors of that draw are two clock-gate enables of the zoom
-unit stuck at 1, the lane gate enable stuck at 1, the reset term of two SRAM clock gates inverted or stuck,
-the dropped-frame counter's gate enable inverted, and the multiplier's operand load stuck at 1, all of the
-kinds in the table above.
+The survivors are listed below with their places in ``mutants.csv``. None of them changes a port under inputs
+that the interface specification allows. Most change only power. The sign-off command mutates a copy of the
+RTL that it reads without assertions, so an assertion cannot catch a mutant there. For each power-only
+survivor, ``make mutant-replay`` applies the same change to a copy of the RTL and shows which assertion fires.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivors (draw and number)
+     - Change
+     - Why no test at the ports shows it
+   * - default 98 and 102, seed 2 2 and 92 (``rtl/spd_zoom.sv:99``), default 10 (``rtl/spd_clock_gate.sv:19``)
+     - zoom unit gate enable: ``sum_valid`` stuck at 1 or inverted in ``gate_enable_next``, the whole enable
+       stuck at 1, or the gate cell's GATE pin stuck at 1
+     - the gate opens in more cycles, and every flop behind it has its own enable or reset, so only power
+       changes. The replay shows ``zoom_clock_follows_work`` fire.
+   * - default 95, seed 3 5, 27 and 107 (``rtl/spd_lane.sv:138``), seed 2 91 and seed 3 28
+       (``rtl/spd_lane.sv:148``)
+     - lane gate enable: ``test_start`` stuck at 1, ``take`` or ``test_busy`` inverted, or the first terms
+       inverted in ``lane_work``, or ``~lane_done_next & lane_work`` stuck at 1
+     - as above. The replay shows ``lane_clock_follows_work`` fire.
+   * - seed 2 93 and 108 (``rtl/spd_clock_gate.sv:14``)
+     - reset term of an SRAM clock gate inverted or stuck at 0
+     - the SRAM gets clock edges without an enable outside reset, or none in reset, and it holds no state that
+       reset clears. The replay shows ``gate_open_in_reset`` fire.
+   * - seed 2 98 (``rtl/spd_regfile.sv:264``)
+     - ``|frame_dropped`` inverted in the dropped-frame counter's gate enable
+     - the counter is clocked in every cycle without a drop and reloads its own value. The replay shows
+       ``dropped_clock_follows_drop`` fire.
+   * - seed 2 103 (``rtl/spd_cmul.sv:25``)
+     - the lane multiplier's load stuck at 1 for ``b_im_q``
+     - every used result is taken three cycles after a cycle in which the load is high anyway. The replay
+       shows ``product_follows_load`` fire.
+   * - default 19 (``rtl/spd_regfile.sv:285``) and 91 (``rtl/spd_lane.sv:247``)
+     - the dropped-frame counter and the drop condition
+     - a frame is dropped only when one completes while the engine is busy, and the engine's 4,647 cycles per
+       frame are below the shortest fill of 8,192 cycles, so no frame is ever dropped
+   * - seed 2 5 (``rtl/spd_fft.sv:240``)
+     - the FFT's read of the drain period kept on
+     - the extra reads reach no written word and do not change the memory
+   * - seed 2 19 and 94 (``rtl/spd_coherence.sv:76``), seed 3 98 (``rtl/spd_coherence.sv:101``)
+     - the coherence test's issue and wait conditions
+     - only the cycle in which a record leaves changes, and the interface gives no cycle for a record
+   * - seed 3 92 (``rtl/spd_lane.sv:188``)
+     - the lane's settings latch loads in every cycle but the start
+     - the sequencer holds the step's settings for the whole step, so the latch reloads the same values
+   * - seed 3 96 (``rtl/spd_fft.sv:207``)
+     - a bit of the slot counter's value after an abort
+     - the engine is idle after an abort, and the next start clears the counter before it is used
+   * - seed 3 10 (``rtl/spd_sram.sv:30``)
+     - the read enable of a frame buffer held high on writes
+     - the memory keeps its contents, and the capture register is clocked only after a read, so the word at
+       the output after a write is never used
+
+The draw of ``--seed 2`` stays below the control bar, because six of its seven control survivors change only
+power, and the sign-off command cannot see the assertions that catch them.
 
 The checks added for the survivors of the first draws now catch the test-mode clock mux select, the reset of
 ``spur_tlast``, the BIST hold on reads, the reset of the register port's copy of the core reset, the clock
 phase of the register port in test mode, a stuck bit of the coherence product at a fraction boundary, and
 the sticky bit of the product's round-half-even.
+
+Power assertions
+~~~~~~~~~~~~~~~~
+
+The clock-gating rules of the design specification stand as concurrent assertions in the RTL, beside the
+gates they check. Every bench run evaluates them, in Verilator for the sign-off command and in the simulator.
+A failing assertion reports its label and fails the run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Assertion
+     - Unit
+     - Rule
+   * - ``zoom_clock_follows_work``
+     - ``spd_zoom``
+     - the zoom unit's clock runs only while a pair, a window product or a step restart is in flight
+   * - ``lane_clock_follows_work``
+     - ``spd_lane``
+     - the lane clock stops at most one edge after the lane's last work: a step start or abort, a sample, the
+       BIST and its hold window, a memory access or capture, a busy engine, a waiting or running test, or a
+       dropped frame
+   * - ``engine_clock_follows_work``
+     - ``spd_lane``
+     - the engine clock stops at most one edge after the last busy cycle of the transform, the accumulate unit
+       or the test
+   * - ``memory_clock_follows_access``
+     - ``spd_lane``
+     - each SRAM is clocked only for an access issued to it
+   * - ``product_follows_load``
+     - ``spd_lane``
+     - a product of the lane multiplier changes only three engine cycles after an operand load
+   * - ``register_clock_follows_write``
+     - ``spd_regfile``
+     - each register is clocked only at the end of the cycle that commits its own write
+   * - ``dropped_clock_follows_drop``
+     - ``spd_regfile``
+     - the dropped-frame counter is clocked only for a drop or a write of ``DROPPED``
+   * - ``gate_open_in_reset``
+     - ``spd_clock_gate``
+     - every clock gate is open in every cycle of reset
+
+The clock rules also allow an edge in reset. They are clocked on the gated clock itself, so that a gate held
+open anywhere (its enable logic, the wrapper or the cell's pin) is seen. They pass over an unknown state
+before the first reset, which the four-state check starts from. With them, all twelve runs pass in Verilator
+and in the simulator, and coverage stays at 100% of 977 lines and 456 branches. Synthesis ignores the
+assertions, so the synthesized netlist is byte for byte that of the signed-off build, and the equivalence check
+proves it equal to the RTL.
+
+Note that an assertion with an action block that calls ``$error`` made Verilator drop 20 coverage points of
+the zoom unit's continuous assignments. The assertions are therefore labelled and keep the default action,
+which also fails the run.
+
+``make mutant-replay`` applies each patch in ``tests/cases/mutants/`` to its own copy of the RTL. A patch
+names the mutant, its draws, the bench runs and the assertion that must fire. The replay passes when the
+unpatched RTL passes every named run and each patched copy fails every run it names with its assertion. A
+patch that does not apply, a patched copy that passes, or one that fails without its assertion fails the
+replay. The thirteen patches cover every power-only survivor of the three draws, and the replay takes about
+18 s. The patches change a module, not one instance, so a change in the clock gate wrapper reaches every gate.
 
 The project's own checks
 ------------------------
@@ -126,3 +238,8 @@ The project's own checks
      - utilization, keep-outs, pin sides, the south-edge order against the hub's list, macro orientations, chain
        balance, routing layers
      - a DEF with two south-edge pins swapped
+   * - ``make mutant-replay``
+     - each power-only mutant in ``tests/cases/mutants/`` applied to a copy of the RTL fails its named bench
+       runs in the simulator with its assertion, and the unpatched RTL passes them
+     - a patch that holds the BIST bus gate open, which no assertion watches (the patched copy passes), and a
+       patch that no longer applies

@@ -6,6 +6,8 @@ cd "$(dirname "$0")/.."
 steps=(
     "model:make model"
     "function:make signoff-function"
+    "mutant-replay:make mutant-replay"
+    "mutant-replay-selftest:make mutant-replay-selftest"
     "flow:make place"
     "equivalence:make equivalence"
     "early:make signoff-early"
