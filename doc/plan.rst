@@ -669,5 +669,6 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit ``05bf242``, the state that the sign-off runs of the routed block were made
-from. A later RTL change needs a reason from a report, a review or a failing test, given in its commit
+from. Commit ``2fdda47`` added the power assertions of the verification notes and nothing else. Synthesis
+ignores them, and its netlist is byte for byte that of the frozen RTL. A later RTL change needs a reason from a report, a review or a failing test, given in its commit
 message, and the same review as the first design.
