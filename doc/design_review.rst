@@ -132,3 +132,49 @@ README.
      - medium
      - The held address, write flag and write data have no reset and change only when a new request is captured.
      - ``resets`` (register port reset during a write)
+
+Hand-over findings
+------------------
+
+A read of the signed-off project as a whole found the faults below in its checks and deliverables, not in the
+design's function. Each was fixed at its cause.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 30 30
+
+   * - ID
+     - Finding
+     - Fix
+     - Shown by
+   * - R-1
+     - The gating and operand-load rules of the design specification were checked by nothing. The mutants
+       that survive the bench are mostly clock-gate enables, whose only effect is power, and the draw of
+       ``--seed 2`` misses the control bar.
+     - The rules stand as concurrent assertions in the units, beside the gates and operand registers, and are
+       evaluated in every bench run. Synthesis ignores them (the netlist is unchanged) and the equivalence
+       check passes.
+     - ``make mutant-replay`` (each power-only survivor of three draws fires its assertion); the draws are in
+       the verification notes, section Mutants
+   * - R-2
+     - The size was given as synthesized cells against the first plan's estimate, which counts placed cells.
+     - The design specification gives the placed standard cells of the routed block by kind and by unit,
+       section Size.
+     - ``make cell-count``
+   * - R-3
+     - The power check fell back to the placed layout, or to estimated parasitics, when the routed layout or
+       its extraction was missing, and could still pass.
+     - ``make power`` fails without the routed DEF and the sign-off extraction of exactly that DEF. The
+       placed estimate has its own target, which never passes.
+     - ``make power-selftest``
+   * - R-4
+     - The README's picture was overdrawn by routing, so the memories and units could not be read.
+     - A floorplan picture without routing, with the memories named by lane and role, the cells coloured by
+       unit and the pins by interface.
+     - ``make floorplan-picture``
+   * - R-5
+     - The floorplan sized the core from each netlist's area, so a later netlist would move the outline and
+       the pins.
+     - The core is fixed at the frozen figures in the floorplan settings, and the check holds it there.
+     - ``make check-floorplan``, ``make check-floorplan-selftest``
+
