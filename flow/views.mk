@@ -8,29 +8,36 @@ VIEW_MODES := func shift mbist capture
 VIEW_SDC_CORNER := slow_1p08V_125C
 VIEW_TIMEOUT ?= 1800
 
-VIEW_FILES := $(VIEWS_DIR)/spd.lef $(VIEWS_DIR)/spd.v $(VIEWS_DIR)/spd.gds \
-    $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/spd_$(corner).lib $(VIEWS_DIR)/spd_$(corner).spef) \
-    $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/spd_$(mode).sdc)
+VIEW_MODELS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/spd_$(mode)_$(corner).lib))
+VIEW_SPEFS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/spd_$(corner).spef)
+VIEW_SDCS := $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/spd_$(mode).sdc)
+VIEW_FILES := $(VIEWS_DIR)/spd.lef $(VIEWS_DIR)/spd.v $(VIEWS_DIR)/spd.gds $(VIEW_MODELS) $(VIEW_SPEFS) $(VIEW_SDCS)
+
+# Capacitance scale of each corner's parasitics, as sign-off applies it to one nominal extraction
+VIEW_CAP_SCALES := slow_1p08V_125C 1.12 typ_1p20V_25C 1 fast_1p32V_m40C 0.88
 
 .PHONY: views signoff
 
 views: $(VIEW_FILES)
 	@echo "views: $(words $(VIEW_FILES)) files in $(VIEWS_DIR)"
 
-# Stamp the script, the settings, the constraints and the final stage's stamp
+# Stamp the script, the settings, the constraints, the final stage's stamp and the DEF that the sessions read
 $(VIEWS_DIR)/inputs.sha: $(VIEW_SCRIPT) $(FLOW_SETTINGS) $(BACKEND_SETTINGS) $(BACKEND_SDC) $(STAGE_FINAL)/spd.odb spd-stamp-force
 	@mkdir -p $(VIEWS_DIR)
-	@sha256sum $(VIEW_SCRIPT) $(FLOW_SETTINGS) $(BACKEND_SETTINGS) $(BACKEND_SDC) $(STAGE_FINAL)/inputs.sha > $@.new
+	@sha256sum $(VIEW_SCRIPT) $(FLOW_SETTINGS) $(BACKEND_SETTINGS) $(BACKEND_SDC) $(STAGE_FINAL)/inputs.sha $(STAGE_FINAL)/spd.def > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-# Run one view session: $(1) view, $(2) output without suffix, $(3) corner, $(4) further variables
+# Run one view session: $(1) view, $(2) output without suffix, $(3) corner, $(4) further variables,
+# $(5) folder of the session's work and log, by default $(VIEWS_WORK)
 define view_session
 	@echo "views: $(notdir $(2)) ($(1))"
-	@mkdir -p $(VIEWS_WORK)
+	@rm -rf $(or $(5),$(VIEWS_WORK))/$(notdir $(2))
+	@mkdir -p $(or $(5),$(VIEWS_WORK))
 	@start=$$(date +%s); \
-	VIEW=$(1) VIEW_CORNER=$(3) VIEW_OUTPUT=$(2) VIEW_WORK=$(VIEWS_WORK)/$(notdir $(2)) STAGE_INPUT=$(STAGE_FINAL)/spd $(4) \
-	timeout $(VIEW_TIMEOUT) $(PNR) -exit $(VIEW_SCRIPT) > $(VIEWS_WORK)/$(notdir $(2)).log 2>&1 \
-	|| { tail -20 $(VIEWS_WORK)/$(notdir $(2)).log; echo "views: $(notdir $(2)) failed, see $(VIEWS_WORK)/$(notdir $(2)).log"; exit 1; }; \
+	VIEW=$(1) VIEW_CORNER=$(3) VIEW_OUTPUT=$(2) VIEW_WORK=$(or $(5),$(VIEWS_WORK))/$(notdir $(2)) STAGE_INPUT=$(STAGE_FINAL)/spd $(4) \
+	timeout $(VIEW_TIMEOUT) $(PNR) -exit $(VIEW_SCRIPT) > $(or $(5),$(VIEWS_WORK))/$(notdir $(2)).log 2>&1 \
+	|| { tail -20 $(or $(5),$(VIEWS_WORK))/$(notdir $(2)).log; \
+	     echo "views: $(notdir $(2)) failed, see $(or $(5),$(VIEWS_WORK))/$(notdir $(2)).log"; exit 1; }; \
 	echo "views: $(notdir $(2)) done in $$(( $$(date +%s) - $$start )) s"
 endef
 
@@ -39,13 +46,18 @@ $(VIEWS_DIR)/spd.lef $(VIEWS_DIR)/spd.v &: $(VIEWS_DIR)/inputs.sha
 	@rm -f $(VIEWS_DIR)/spd.lef $(VIEWS_DIR)/spd.v
 	$(call view_session,abstract,$(VIEWS_DIR)/spd,$(VIEW_SDC_CORNER))
 
-# Parasitics and timing model of each corner, one session each
-define view_corner
-$(VIEWS_DIR)/spd_$(1).lib $(VIEWS_DIR)/spd_$(1).spef &: $(VIEWS_DIR)/inputs.sha
-	@rm -f $(VIEWS_DIR)/spd_$(1).lib $(VIEWS_DIR)/spd_$(1).spef
-	$$(call view_session,corner,$(VIEWS_DIR)/spd_$(1),$(1))
+# Parasitics of every corner from one extraction
+$(VIEW_SPEFS) &: $(VIEWS_DIR)/inputs.sha
+	@rm -f $(VIEW_SPEFS)
+	$(call view_session,parasitics,$(VIEWS_DIR)/spd_parasitics,$(VIEW_SDC_CORNER),VIEW_CAP_SCALES="$(VIEW_CAP_SCALES)")
+
+# Timing model of each mode and corner, one session each, which also times the ports flat for comparison
+define view_model
+$(VIEWS_DIR)/spd_$(1)_$(2).lib: $(VIEWS_DIR)/inputs.sha $(VIEWS_DIR)/spd_$(2).spef
+	@rm -f $$@
+	$$(call view_session,model,$(VIEWS_DIR)/spd_$(1)_$(2),$(2),VIEW_MODE=$(1) VIEW_SPEF=$(VIEWS_DIR)/spd_$(2).spef)
 endef
-$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_corner,$(corner))))
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_model,$(mode),$(corner)))))
 
 # Constraints of each mode as the timer holds them, on the slow corner's parasitics
 $(VIEWS_DIR)/spd_%.sdc: $(VIEWS_DIR)/inputs.sha $(VIEWS_DIR)/spd_$(VIEW_SDC_CORNER).spef
@@ -58,11 +70,15 @@ $(VIEWS_DIR)/spd.gds: $(STAGE_FINAL)/spd.gds
 
 # Whole block from a clean build, then the sign-off command and the project's own checks
 # Each step's result is collected, so that one failure does not hide the others.
-SIGNOFF_CHECKS := power four-state four-state-selftest scan-shift scan-shift-selftest \
-    check-top-metal check-top-metal-selftest ir-drop clock-report check-floorplan check-floorplan-selftest
+SIGNOFF_FLAGS ?=
+SIGNOFF_CHECKS := power power-selftest cell-count four-state four-state-selftest scan-shift scan-shift-selftest \
+    check-top-metal check-top-metal-selftest ir-drop clock-report check-floorplan check-floorplan-selftest \
+    mutant-replay mutant-replay-selftest
 
+# A dry run would still run this recipe, since it calls make, and with it the sign-off command, so it is refused.
 signoff:
-	@passed=""; failed=""; \
+	@case "$(firstword -$(MAKEFLAGS))" in *n*) echo "signoff: no dry run, since the sign-off command would run"; exit 1;; esac; \
+	passed=""; failed=""; \
 	step() { name=$$1; shift; echo "signoff: $$name"; \
 	    if "$$@"; then passed="$$passed $$name"; echo "signoff: $$name passed"; \
 	    else failed="$$failed $$name"; echo "signoff: $$name FAILED"; fi; }; \
@@ -72,8 +88,10 @@ signoff:
 	    echo "signoff: the layout or its views failed, so sign-off and the checks were not run"; \
 	    failed="$$failed sign-off $(SIGNOFF_CHECKS)"; \
 	else \
-	    step sign-off $(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT)/$(TOP); \
+	    step sign-off $(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(TOP); \
 	    for check in $(SIGNOFF_CHECKS); do step $$check $(MAKE) --no-print-directory $$check; done; \
 	fi; \
 	echo "signoff: $$(wc -w <<< "$$passed") passed, $$(wc -w <<< "$$failed") failed$${failed:+ (failed:$$failed)}"; \
 	test -z "$$failed"
+
+-include flow/handoff.mk

@@ -1,0 +1,69 @@
+# Hand-off of spd to the chip
+
+HANDOFF_DIR := $(SPD_BUILD)/handoff
+HANDOFF_CHECKS := $(SPD_BUILD)/handoff_checks
+HANDOFF_REPORT ?= $(SIGNOFF_OUT)/$(TOP)/report.json
+HANDOFF_POWER ?= $(CHECKS_DIR)/power
+HANDOFF_TOLERANCE_PCT := 2
+
+HANDOFF_CASES := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(mode)_$(corner)))
+HANDOFF_SLACKS := $(foreach case,$(HANDOFF_CASES),$(HANDOFF_CHECKS)/slack_$(case).txt)
+HANDOFF_MODEL_CHECKS := $(foreach case,$(HANDOFF_CASES),$(HANDOFF_CHECKS)/model_$(case).txt)
+
+.PHONY: handoff handoff-selftest
+
+# Slack of each mode and corner on the delivered parasitics, timed flat as sign-off times it
+slack_inputs = VIEW_SPEF=$(VIEWS_DIR)/spd_$(2).spef VIEW_SDC=constraints/spd_$(1).sdc
+
+define handoff_slack
+$(HANDOFF_CHECKS)/slack_$(1)_$(2).txt: $(VIEWS_DIR)/inputs.sha $(VIEWS_DIR)/spd_$(2).spef
+	@rm -f $$@
+	$$(call view_session,slack,$(HANDOFF_CHECKS)/slack_$(1)_$(2),$(2),$(call slack_inputs,$(1),$(2)),$(HANDOFF_CHECKS))
+endef
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call handoff_slack,$(mode),$(corner)))))
+
+# Each timing model read back under a top of its own, with the chip's derates and loads
+model_check_inputs = VIEW_MODEL=$(VIEWS_DIR)/spd_$(1)_$(2).lib VIEW_NETLIST=$(VIEWS_DIR)/spd.v \
+    VIEW_CHIP_SDC=$(VIEWS_WORK)/spd_$(1)_$(2)/chip.sdc
+
+define handoff_model_check
+$(HANDOFF_CHECKS)/model_$(1)_$(2).txt: $(VIEWS_DIR)/spd_$(1)_$(2).lib $(VIEWS_DIR)/spd.v
+	@rm -f $$@
+	$$(call view_session,model_check,$(HANDOFF_CHECKS)/model_$(1)_$(2),$(2),$(call model_check_inputs,$(1),$(2)),$(HANDOFF_CHECKS))
+endef
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call handoff_model_check,$(mode),$(corner)))))
+
+# Run the collection and its checks: $(1) output folder, $(2) sign-off report
+define handoff_collect
+	$(PYTHON) scripts/handoff.py --out $(1) --report $(2) --final $(STAGE_FINAL) --views $(VIEWS_DIR) \
+	    --view-work $(VIEWS_WORK) --checks $(HANDOFF_CHECKS) --power $(HANDOFF_POWER) \
+	    --modes "$(VIEW_MODES)" --corners "$(VIEW_CORNERS)" --tolerance-pct $(HANDOFF_TOLERANCE_PCT)
+endef
+
+handoff: $(VIEW_FILES) $(HANDOFF_SLACKS) $(HANDOFF_MODEL_CHECKS)
+	$(call handoff_collect,$(HANDOFF_DIR),$(HANDOFF_REPORT))
+
+# The collection must refuse a sign-off report whose DEF is not the final one, and one whose slack lies
+# outside the tolerance of the delivered parasitics' slack
+HANDOFF_BAD := $(HANDOFF_CHECKS)/selftest
+handoff-selftest: $(VIEW_FILES) $(HANDOFF_SLACKS) $(HANDOFF_MODEL_CHECKS)
+	@rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD)
+	@echo "handoff-selftest: sign-off report with another DEF hash"
+	@$(PYTHON) -c 'import json, sys; report = json.load(open(sys.argv[1])); \
+	    report["inputs"][sys.argv[2]] = "0" * 64; json.dump(report, open(sys.argv[3], "w"))' \
+	    $(HANDOFF_REPORT) $(STAGE_FINAL)/spd.def $(HANDOFF_BAD)/report_def.json
+	@if $(call handoff_collect,$(HANDOFF_BAD)/def,$(HANDOFF_BAD)/report_def.json) > $(HANDOFF_BAD)/def.log 2>&1; then \
+	    cat $(HANDOFF_BAD)/def.log; echo "handoff-selftest: the collection passed a bad input"; exit 1; fi
+	@grep -q "FAIL layout: .*spd.def differs from the one sign-off judged" $(HANDOFF_BAD)/def.log \
+	    || { cat $(HANDOFF_BAD)/def.log; echo "handoff-selftest: failed for another reason"; exit 1; }
+	@grep "FAIL layout" $(HANDOFF_BAD)/def.log
+	@echo "handoff-selftest: sign-off report with the func setup slack at slow_1p08V_125C 0.2 ns better"
+	@$(PYTHON) -c 'import json, sys; report = json.load(open(sys.argv[1])); \
+	    report["figures"]["setup_slack_func_slow_1p08V_125C_ns"] += 0.2; json.dump(report, open(sys.argv[2], "w"))' \
+	    $(HANDOFF_REPORT) $(HANDOFF_BAD)/report_slack.json
+	@if $(call handoff_collect,$(HANDOFF_BAD)/slack,$(HANDOFF_BAD)/report_slack.json) > $(HANDOFF_BAD)/slack.log 2>&1; then \
+	    cat $(HANDOFF_BAD)/slack.log; echo "handoff-selftest: the collection passed a bad input"; exit 1; fi
+	@grep -q "FAIL slack: setup func slow_1p08V_125C" $(HANDOFF_BAD)/slack.log \
+	    || { cat $(HANDOFF_BAD)/slack.log; echo "handoff-selftest: failed for another reason"; exit 1; }
+	@grep "FAIL slack" $(HANDOFF_BAD)/slack.log
+	@echo "handoff-selftest: refused as expected"
