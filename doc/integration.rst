@@ -3,65 +3,291 @@ Luzonite-SPD integration notes
 
 ``spd`` is delivered as one hardened block on IHP SG13G2 with eight RM_IHPSG13_1P_256x64_c2_bm_bist
 SRAMs inside. You place it with its long south edge against the hub, join its supply pins from TopMetal2,
-and time it at the chip level from its Liberty views or, for the test modes, flat from its routed netlist
-and parasitics. The function, the ports and the register map are in the design specification
-and the interface specification.
+and time it at the chip level from its Liberty models, one for each mode and corner, or flat from its
+routed netlist and parasitics. The function, the ports and the register map are in the design
+specification and the interface specification.
 
-Every figure below names the run that made it. The clock latencies and the hand-off view checks are from
-``make gds views`` at commit ``660882a``, whose logs stand beside each stage's database under
-``build/spd/``. The sign-off, power and drop figures are from the whole sign-off run recorded in runs/
-(record 06), on a layout that differs from that one in the RTL of the lane gate and the names of the
-``scan_en`` tree.
+Every figure below names the run that made it. The sign-off, power and drop figures are from the
+clean-checkout sign-off run of commit ``108ff70`` recorded in runs/ (record 06). The views, the clock
+latencies and the comparisons with flat timing are from ``make views handoff THREADS=8`` on the layout of
+that same run. Its build folder was copied, no layout stage ran again (the thread count is that of the
+run, which its synthesis stamp holds), and the views and the hand-off were made anew with the view and
+hand-off scripts that came with this version of the notes. The session logs of that run
+stand under ``build/spd/views/work/`` and ``build/spd/handoff_checks/``.
 
 Deliverables
 ------------
 
-``make views`` writes the views of the routed block into ``build/spd/views/``. It runs the layout stages
-first if they are not up to date. ``make signoff`` rebuilds everything from an empty build folder, then runs the
-sign-off command and the project's own checks, and ends with a line ``signoff: N passed, N failed``.
+``make handoff`` collects the delivery into ``build/spd/handoff/``. It makes the views first
+(``make views``, which runs the layout stages too if they are not up to date), times the block on them,
+then copies the files, writes the figures and the comparisons, and lists every file with its sha256 and
+size in ``manifest.txt``, together with the commit and whether the work tree was clean. ``make signoff``
+rebuilds everything from an empty build folder, runs the sign-off command and the project's own checks,
+and ends with a line ``signoff: N passed, N failed``. ``SIGNOFF_FLAGS`` passes options to the sign-off
+command, for example ``make signoff SIGNOFF_FLAGS=--release`` for the release bars. Run ``make handoff``
+after it.
 
 .. list-table::
    :header-rows: 1
 
-   * - View
-     - File
+   * - File
+     - Contents
      - Made by
-   * - Layout
-     - ``spd.gds``
-     - ``make views``, a copy of ``build/spd/final/spd.gds``
-   * - Abstract
-     - ``spd.lef``
+   * - ``spd.gds``
+     - layout
+     - a copy of ``build/spd/final/spd.gds``
+   * - ``spd.lef``
+     - abstract
      - ``make views``
-   * - Timing models
-     - ``spd_slow_1p08V_125C.lib``, ``spd_typ_1p20V_25C.lib``, ``spd_fast_1p32V_m40C.lib``
-     - ``make views``, one session for each corner
-   * - Routed netlist
-     - ``spd.v``, without filler cells
+   * - ``spd.v``
+     - routed netlist without filler cells
      - ``make views``
-   * - Parasitics
-     - ``spd_slow_1p08V_125C.spef``, ``spd_typ_1p20V_25C.spef``, ``spd_fast_1p32V_m40C.spef``
-     - ``make views``
-   * - Constraints
-     - ``spd_func.sdc``, ``spd_shift.sdc``, ``spd_mbist.sdc``, ``spd_capture.sdc``
-     - ``make views``, as the timer holds them after reading ``constraints/``
-   * - Power figures
-     - ``build/spd/checks/power/power.txt``
-     - ``make power``
+   * - ``spd_<mode>_<corner>.lib``
+     - timing model of one mode at one corner, twelve in all
+     - ``make views``, one session each
+   * - ``spd_<corner>.spef``
+     - parasitics of one corner, three in all
+     - ``make views``, from one extraction
+   * - ``spd_<mode>.sdc``
+     - constraints of one mode as the timer holds them
+     - ``make views``, after reading ``constraints/`` on the slow corner's parasitics
+   * - ``pins.csv``
+     - every pin shape with its direction, edge, layer, centre and size
+     - ``make handoff``, from the final DEF
+   * - ``power.rst``
+     - power figures with the run that made each
+     - ``make handoff``, from the sign-off report and ``make power``
+   * - ``slack_comparison.rst``
+     - slack on the delivered parasitics against the sign-off figures
+     - ``make handoff``
+   * - ``model_comparison.rst``
+     - timing models against flat timing at the ports
+     - ``make handoff``
+   * - ``manifest.txt``
+     - commit, work tree, result, and sha256 and size of every file
+     - ``make handoff``
 
-Each timing model holds the functional mode at its corner, read with only that corner's libraries loaded
-and with parasitics extracted from the routed database. The port drivers of the project's constraints
-are left out of the models, because a driver on a clock port would count into every arc and your own
-drivers take their place. The router warns that the model leaves out path exceptions with ``-through``
-or ``-to``, so the model may be tighter than the block's own timing. ``scan_en``, ``test_mode`` and
-``mbist_en`` carry no arcs in these models, since the functional mode holds them constant. Time the
-``shift``, ``capture`` and ``mbist`` modes flat, from ``spd.v``, the SPEF of the corner and the SDC of
-the mode.
+The target fails, after it has written all that it can, when a file is missing, when the sign-off report
+``build/signoff/spd/report.json`` is missing or its verdict is not PASS, when the final DEF or GDS
+differs from the one whose sha256 the report holds, when a file that the views were made from changed
+since (the views' stamp names the scripts, settings, constraints and the final DEF), when a mode's
+constraints differ from those that sign-off read, when the power figures come from another layout or
+miss a bar of their own, when the corner SPEF files differ in more than their capacitance unit, or when
+a slack on the delivered parasitics lies more than 2% of the 7.52 ns period (0.150 ns) from the sign-off
+figure. ``make handoff-selftest`` shows it refuse a report whose DEF hash is another and a report whose
+setup slack is 0.2 ns better than the delivered parasitics give.
 
-The kit's extraction rules hold one nominal model, so the three SPEF files carry the same resistance
-and capacitance. The SDC files were written on the slow corner's parasitics. Their port budgets are
-counted from the mean clock arrival at the block's registers, so each ``set_input_delay`` and
-``set_output_delay`` names a register clock pin inside the block with ``-reference_pin``, and the files
-apply to the flat netlist.
+Timing models
+~~~~~~~~~~~~~
+
+Each model is written in a session of its own, with only the corner's libraries loaded (the SRAM's fast
+view is its m55C one), the mode's constraints without the ``set_driving_cell`` line, and the corner's
+delivered SPEF. The library is named like the file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - slow_1p08V_125C
+     - typ_1p20V_25C
+     - fast_1p32V_m40C
+   * - ``func``
+     - ``spd_func_slow_1p08V_125C.lib``
+     - ``spd_func_typ_1p20V_25C.lib``
+     - ``spd_func_fast_1p32V_m40C.lib``
+   * - ``shift``
+     - ``spd_shift_slow_1p08V_125C.lib``
+     - ``spd_shift_typ_1p20V_25C.lib``
+     - ``spd_shift_fast_1p32V_m40C.lib``
+   * - ``mbist``
+     - ``spd_mbist_slow_1p08V_125C.lib``
+     - ``spd_mbist_typ_1p20V_25C.lib``
+     - ``spd_mbist_fast_1p32V_m40C.lib``
+   * - ``capture``
+     - ``spd_capture_slow_1p08V_125C.lib``
+     - ``spd_capture_typ_1p20V_25C.lib``
+     - ``spd_capture_fast_1p32V_m40C.lib``
+
+Use the model of the mode that your chip runs, and hold ``scan_en``, ``test_mode`` and ``mbist_en`` as the
+table under Modes gives, since the models carry no arcs from a port that their mode holds constant. The
+port drivers of the project's constraints are left out, because a driver on a clock port would count into
+every arc and your own drivers take their place. At the ports the ``mbist`` models equal the ``func``
+ones, because the BIST bus is registered in the BIST unit in both modes.
+
+The models' delay arcs, clock-to-output among them, are nominal delays of the block, while their setup and
+hold values already hold the block's derate. Give the block's instance the derate of 5% early and late on
+cell delays that the block's constraints set, and no derate on checks. Without it, clock-to-output reads
+about 5% short on the late side and 5% long on the early side.
+
+The router leaves path exceptions with ``-through`` or ``-to`` out of a model. In ``func`` and ``mbist``
+the models therefore give ``scan_in[4]``, whose chain starts in the register port, a setup and hold check
+against ``cfg_clk``, where the block bounds that scan link by a maximum delay. ``scan_en`` holds the link
+idle in both modes, so time it as a crossing between asynchronous clocks or leave it out.
+
+Parasitics
+~~~~~~~~~~
+
+The three SPEF files come from one extraction of the final DEF with the kit's nominal rules
+(``IHP_rcx_patterns.rules``) and the resistance of each cut from the technology LEF (Cont 22 ohms, Via1
+to Via4 20, TopVia1 4, TopVia2 2.2), as sign-off extracts. They differ only in the header's capacitance
+unit, which scales every capacitance as the sign-off command scales its corners:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - ``*C_UNIT``
+     - Sign-off corner
+   * - ``spd_slow_1p08V_125C.spef``
+     - 1.12 PF
+     - slow, maximum RC
+   * - ``spd_typ_1p20V_25C.spef``
+     - 1 PF
+     - typical
+   * - ``spd_fast_1p32V_m40C.spef``
+     - 0.88 PF
+     - fast, minimum RC
+
+Resistance is nominal in all three. A SPEF reader applies the scale when it reads the unit, so do not
+scale the files again. The views are extracted from the DEF and not from the layout database, because the
+database keeps the via resistance of the platform's RC script, a tenth of the LEF's. The earlier views
+were extracted from the database and carried about a quarter of the resistance that sign-off extracts.
+
+Against the sign-off command's own typical extraction, the delivered typical file holds 1.7% more
+capacitance over all 56,634 nets (7.2% more on the median net) and 0.4% less resistance. The slack on
+the delivered files, timed flat with each mode's constraints as signed off (drivers included) and one
+corner's libraries, compares with the sign-off figures as below. ``mbist`` equals ``func`` and
+``capture`` equals ``shift`` in every figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Modes
+     - Corner
+     - Setup (ns)
+     - Sign-off setup (ns)
+     - Hold (ns)
+     - Sign-off hold (ns)
+   * - ``func``, ``mbist``
+     - slow_1p08V_125C
+     - 0.148
+     - 0.233
+     - 0.289
+     - 0.287
+   * - ``func``, ``mbist``
+     - typ_1p20V_25C
+     - 2.432
+     - 2.429
+     - 0.158
+     - 0.157
+   * - ``func``, ``mbist``
+     - fast_1p32V_m40C
+     - 2.952
+     - 2.949
+     - 0.073
+     - 0.072
+   * - ``shift``, ``capture``
+     - slow_1p08V_125C
+     - 28.287
+     - 28.305
+     - 0.284
+     - 0.286
+   * - ``shift``, ``capture``
+     - typ_1p20V_25C
+     - 29.277
+     - 29.286
+     - 0.152
+     - 0.157
+   * - ``shift``, ``capture``
+     - fast_1p32V_m40C
+     - 29.806
+     - 29.811
+     - 0.072
+     - 0.072
+
+The largest difference is the setup slack at slow_1p08V_125C, 0.085 ns below sign-off's, on the path into
+``g_lane[0].u_lane.u_acc_mag.u_macro/A_DIN[35]``. A session of the router on sign-off's own SPEF file
+gives that path 0.233 ns, as sign-off does, so the difference is the extra capacitance of the delivered
+extraction. The signed-off slack remains the sign-off command's.
+
+Models against flat timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``model_comparison.rst`` compares each model with the routed block at its ports, for the port groups
+``phase_*``, ``spur_*``, ``mbist_*``, ``cfg_*`` and ``scan_*``: the worst setup and hold time at an input
+against the edge at the block's clock pin, and the worst clock-to-output time into the 10 fF load of the
+constraints. The model is read back under a top of its own with the mode's derates, as a chip reads it.
+The flat block is timed on the same parasitics and constraints without drivers, as the model was written,
+and again with the constraints' sg13g2_buf_2 on every input, the clock pins included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Largest model - flat (ns)
+     - Largest change from the drivers (ns)
+   * - input setup
+     - +0.003 (``mbist_*``, typ_1p20V_25C)
+     - +0.383 (``mbist_*``, slow_1p08V_125C)
+   * - input hold
+     - +0.001 (``phase_*``, typ_1p20V_25C)
+     - +0.094 (``spur_*``, slow_1p08V_125C)
+   * - clock to output, late
+     - +0.002 (``mbist_*``, typ_1p20V_25C)
+     - +0.121 (``scan_*``, slow_1p08V_125C)
+   * - clock to output, early
+     - -0.001 (``phase_*``, slow_1p08V_125C)
+     - +0.109 (``cfg_*`` in ``shift``, slow_1p08V_125C)
+
+The models follow the flat block to within 3 ps over every group, mode and corner. The drivers move the
+flat figures by up to 0.38 ns, because the constraints' buffer drives the port's wire and, on the clock
+pins, delays the whole tree. That share of the sign-off timing belongs to your drivers and wires. The
+worst figures of the ``func`` models are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Setup, slow (ns)
+     - Clock to output, slow (ns)
+     - Hold, fast (ns)
+     - Clock to output, early, fast (ns)
+   * - ``phase_*``
+     - 0.252
+     - 2.943
+     - 0.656
+     - 1.065
+   * - ``spur_*``
+     - 0.702
+     - 3.017
+     - 0.510
+     - 0.997
+   * - ``mbist_*``
+     - -0.136
+     - 4.188
+     - 0.637
+     - 1.181
+   * - ``cfg_*``, on ``cfg_clk``
+     - 1.421
+     - 1.845
+     - 0.160
+     - 0.541
+   * - ``scan_*``, on ``clk``
+     - -0.755
+     - 3.112
+     - 0.678
+     - 1.005
+
+In ``shift`` and ``capture`` the other groups read the same, and ``cfg_*`` runs on ``clk`` with a setup of
+0.417 ns and a clock-to-output of 2.956 ns at slow_1p08V_125C. The reset ports were left out of the
+comparison.
+
+Constraints
+~~~~~~~~~~~
+
+The SDC files were written on the slow corner's parasitics. Their port budgets are counted from the mean
+clock arrival at the block's registers, so each ``set_input_delay`` and ``set_output_delay`` names a
+register clock pin inside the block with ``-reference_pin``, and the files apply to the flat netlist.
 
 Outline and pins
 ----------------
@@ -91,15 +317,16 @@ pins and two supply pins.
      -
      -
 
-The LEF gives the exact position of every pin. It also blocks Metal1 to TopMetal1 over the whole outline,
-so you route no signal over the block.
+The LEF and ``pins.csv`` in the hand-off give the exact position of every pin. The LEF also blocks Metal1
+to TopMetal1 over the whole outline, so you route no signal over the block.
 
 Power
 -----
 
 The supply pins ``VDD`` and ``VSS`` are the block's TopMetal1 straps. They run north-south over the full
 height of the block, 29 for each net, 2.2 um wide, at a pitch of 75.6 um for each net with the two nets
-interleaved. The block has nothing on TopMetal2.
+interleaved. ``VSS`` has four more TopMetal1 pieces at x = 1,105.16 um, each 145 to 168 um long, between
+y = 290.43 and 1,372.77 um. The block has nothing on TopMetal2.
 
 You are asked to draw TopMetal2 straps east-west across the block at a pitch of 100 um or finer for each
 net, and to join them to the TopMetal1 straps with TopVia2 at every crossing. The block's own drop check
@@ -109,9 +336,10 @@ Feed your own drop analysis at the same crossings. A grid that is coarser than 1
 block was checked for.
 
 The power figures come from ``make power`` on the routed layout at the typical corner with the sign-off
-run's typical parasitics, and land in ``build/spd/checks/power/power.txt``. In the run recorded in runs/
-(record 06) the workload drew 38.29 mW of standard-cell power, idle 7.6% and one lane 48.1% of that, and
-96.5% of the flops sit behind a clock gate. The sign-off command's own power run of the workload gave
+run's typical parasitics, and land in ``build/spd/checks/power/power.txt``. ``power.rst`` in the hand-off
+collects them with the sign-off command's own figures and names the run of each. In the clean-checkout
+run of commit ``108ff70`` the workload drew 37.57 mW of standard-cell power, idle 7.6% and one lane 48.1%
+of that, and 96.5% of the flops sit behind a clock gate. The sign-off command's own power run of the workload gave
 38.39 mW in all, of which 3.21 mW in the SRAMs. The drop fed at the TopMetal2 crossings was 0.077% on VDD
 and 0.085% on VSS.
 
@@ -145,7 +373,10 @@ Clocks
 Every mode carries a clock uncertainty of 0.225 ns for setup and 0.05 ns for hold, and a derate of 5%
 early and late on cells and nets. The clocks are propagated through the block's own trees, whose insertion
 delay the timing models give as the clock tree path of each clock pin. For a rising edge at the smallest
-clock transition of the tables, they are:
+clock transition of the tables, the ``func`` models give the figures below. The ``mbist``, ``shift`` and
+``capture`` models give the same for ``clk``, and in the test modes ``cfg_clk`` clocks nothing. The
+``clk`` figures are 0.04 to 0.12 ns above those of the earlier views, which had neither the corner scaling
+nor the technology's via resistance, and the ``cfg_clk`` figures within 0.03 ns of them.
 
 .. list-table::
    :header-rows: 1
@@ -155,21 +386,21 @@ clock transition of the tables, they are:
      - typ_1p20V_25C (ns)
      - fast_1p32V_m40C (ns)
    * - ``clk``, late
-     - 1.893
-     - 1.223
-     - 0.827
+     - 2.014
+     - 1.286
+     - 0.867
    * - ``clk``, early
-     - 1.673
-     - 1.072
-     - 0.731
+     - 1.774
+     - 1.139
+     - 0.768
    * - ``cfg_clk``, late
-     - 0.817
-     - 0.523
-     - 0.352
+     - 0.839
+     - 0.534
+     - 0.357
    * - ``cfg_clk``, early
-     - 0.735
-     - 0.464
-     - 0.310
+     - 0.758
+     - 0.469
+     - 0.308
 
 Your clock tree must allow for these latencies at the block's clock pins.
 
@@ -303,12 +534,17 @@ given in the design specification, section Resets.
 Not verified yet
 ----------------
 
-* The timing models were checked by reading them back in OpenSTA (every port present, clock-to-output at
-  fast_1p32V_m40C well below that at slow_1p08V_125C). They were not compared with flat timing of the
-  block inside a chip, and they cover the functional mode only.
-* The three SPEF files are equal, because the kit's extraction rules hold one nominal model. The sign-off
-  command scales capacitance by 1.12 and 0.88 for its slow and fast corners, and the block's slack figures
-  are from its extraction.
+* The models were compared with flat timing at ideal input and clock transitions and the 10 fF load, for
+  the five port groups. Other slews and loads, the reset ports, and timing inside a chip across the
+  block's edge have not been compared.
+* The delivered parasitics are the router's extraction, not the sign-off command's. The block's
+  signed-off slack figures are from the sign-off command's extraction, which reads 1.7% less capacitance.
+* Path exceptions with ``-through`` or ``-to`` are missing from the models, as described under Timing
+  models. No other exception was looked for in the models.
+* ``make power`` does not record its commit. The hand-off ties its figures to the signed-off layout by
+  the DEF's sha256, and the sign-off figures to the commits whose files equal the report's inputs.
+* ``constraints/spd_common.sdc`` is not among the sign-off report's inputs. The hand-off covers it only
+  through the views' stamp.
 * The abstract was read back in OpenROAD and matches the DEF in size, pins and pin shapes. Routing a chip
   over it and joining its TopMetal1 straps from TopMetal2 has not been tried.
 * No chip-level drop analysis with your grid has been made. The block's figure assumes the grid described
