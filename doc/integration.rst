@@ -7,13 +7,11 @@ and time it at the chip level from its Liberty models, one for each mode and cor
 routed netlist and parasitics. The function, the ports and the register map are in the design
 specification and the interface specification.
 
-Every figure below names the run that made it. The sign-off, power and drop figures are from the
-clean-checkout sign-off run of commit ``108ff70`` recorded in runs/ (record 06). The views, the clock
-latencies and the comparisons with flat timing are from ``make views handoff THREADS=8`` on the layout of
-that same run. Its build folder was copied, no layout stage ran again (the thread count is that of the
-run, which its synthesis stamp holds), and the views and the hand-off were made anew with the view and
-hand-off scripts that came with this version of the notes. The session logs of that run
-stand under ``build/spd/views/work/`` and ``build/spd/handoff_checks/``.
+Every figure below comes from the release run of release 1.0 (runs/, record 08): ``make signoff
+THREADS=8 SIGNOFF_FLAGS=--release`` on a clean checkout of commit ``d67933c``, which ended with ``SIGNOFF
+PASS``, followed by ``make handoff handoff-selftest``. That run's routed DEF is byte for byte that of the
+earlier clean-checkout run of ``108ff70`` (record 06), whose figures are the same. The session logs stand
+under ``build/spd/views/work/`` and ``build/spd/handoff_checks/`` of that run.
 
 Deliverables
 ------------
@@ -337,8 +335,7 @@ block was checked for.
 
 The power figures come from ``make power`` on the routed layout at the typical corner with the sign-off
 run's typical parasitics, and land in ``build/spd/checks/power/power.txt``. ``power.rst`` in the hand-off
-collects them with the sign-off command's own figures and names the run of each. In the clean-checkout
-run of commit ``108ff70`` the workload drew 37.57 mW of standard-cell power, idle 7.6% and one lane 48.1%
+collects them with the sign-off command's own figures and names the run of each. In the release run the workload drew 37.57 mW of standard-cell power, idle 7.6% and one lane 48.1%
 of that, and 96.5% of the flops sit behind a clock gate. The sign-off command's own power run of the workload gave
 38.39 mW in all, of which 3.21 mW in the SRAMs. The drop fed at the TopMetal2 crossings was 0.077% on VDD
 and 0.085% on VSS.

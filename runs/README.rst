@@ -80,3 +80,21 @@ record says otherwise.
      - 0 over raw capacity
      - 0
      - 878,783
+   * - 07_power_assertions_and_mutant_draws
+     - 2fdda47
+     - function checks and mutants
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - 08_release_1_0
+     - d67933c
+     - SIGNOFF PASS (release)
+     - +0.233
+     - 0
+     - +0.072
+     - 0 over raw capacity
+     - 0
+     - 878,783
