@@ -178,3 +178,21 @@ design's function. Each was fixed at its cause.
      - The core is fixed at the frozen figures in the floorplan settings, and the check holds it there.
      - ``make check-floorplan``, ``make check-floorplan-selftest``
 
+   * - R-6
+     - The timing models covered ``func`` only, although ``mbist`` runs at 133 MHz across the hub's BIST
+       bus and the chip must close it from the block's views.
+     - A model of every mode at every corner, each written in a session with one corner and one mode loaded,
+       compared with flat timing at the ports.
+     - ``make handoff`` (``model_comparison.rst``)
+   * - R-7
+     - The three SPEF files were equal, while sign-off times the slow corner with maximum and the fast one
+       with minimum RC. They were also extracted from the database, which holds the platform's via
+       resistance, about a quarter of the resistance that sign-off extracts.
+     - One extraction of the final DEF with the technology's via resistance, written with the capacitance
+       scale of each sign-off corner.
+     - ``make handoff`` (``slack_comparison.rst``, bar 2% of the period)
+   * - R-8
+     - Nothing collected the delivery or tied it to the layout that sign-off judged.
+     - ``make handoff`` collects views, constraints, pins and power figures with a manifest, and fails on a
+       missing file, a verdict other than PASS or another layout.
+     - ``make handoff-selftest``

@@ -61,8 +61,8 @@ Mutants
 -------
 
 The sign-off command draws 30 mutants over all modules and 20 more in control logic, and the bench must catch
-26 and 14 of them. Three draws were run on the RTL of the working tree with the assertions below, based on
-commit ``e1ef82b``, each with ``signoff run signoff/spd.toml --only mutants -j 4 --out DIR``, adding
+26 and 14 of them. Three draws were run on the RTL of commit ``2fdda47``, which holds the assertions below,
+each with ``signoff run signoff/spd.toml --only mutants -j 4 --out DIR``, adding
 ``--seed 2`` or ``--seed 3`` for the other draws.
 
 .. list-table::
