@@ -28,14 +28,14 @@ $(VIEWS_DIR)/inputs.sha: $(VIEW_SCRIPT) $(FLOW_SETTINGS) $(BACKEND_SETTINGS) $(B
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # Run one view session: $(1) view, $(2) output without suffix, $(3) corner, $(4) further variables,
-# $(5) folder of the session's work and log, by default $(VIEWS_WORK)
+# $(5) folder of the session's work and log, by default $(VIEWS_WORK), $(6) program, by default $(PNR)
 define view_session
 	@echo "views: $(notdir $(2)) ($(1))"
 	@rm -rf $(or $(5),$(VIEWS_WORK))/$(notdir $(2))
 	@mkdir -p $(or $(5),$(VIEWS_WORK))
 	@start=$$(date +%s); \
 	VIEW=$(1) VIEW_CORNER=$(3) VIEW_OUTPUT=$(2) VIEW_WORK=$(or $(5),$(VIEWS_WORK))/$(notdir $(2)) STAGE_INPUT=$(STAGE_FINAL)/spd $(4) \
-	timeout $(VIEW_TIMEOUT) $(PNR) -exit $(VIEW_SCRIPT) > $(or $(5),$(VIEWS_WORK))/$(notdir $(2)).log 2>&1 \
+	timeout $(VIEW_TIMEOUT) $(or $(6),$(PNR)) -exit $(VIEW_SCRIPT) > $(or $(5),$(VIEWS_WORK))/$(notdir $(2)).log 2>&1 \
 	|| { tail -20 $(or $(5),$(VIEWS_WORK))/$(notdir $(2)).log; \
 	     echo "views: $(notdir $(2)) failed, see $(or $(5),$(VIEWS_WORK))/$(notdir $(2)).log"; exit 1; }; \
 	echo "views: $(notdir $(2)) done in $$(( $$(date +%s) - $$start )) s"
@@ -46,10 +46,10 @@ $(VIEWS_DIR)/spd.lef $(VIEWS_DIR)/spd.v &: $(VIEWS_DIR)/inputs.sha
 	@rm -f $(VIEWS_DIR)/spd.lef $(VIEWS_DIR)/spd.v
 	$(call view_session,abstract,$(VIEWS_DIR)/spd,$(VIEW_SDC_CORNER))
 
-# Parasitics of every corner from one extraction
+# Parasitics of every corner from one extraction, in OpenROAD, whose extractor sign-off uses
 $(VIEW_SPEFS) &: $(VIEWS_DIR)/inputs.sha
 	@rm -f $(VIEW_SPEFS)
-	$(call view_session,parasitics,$(VIEWS_DIR)/spd_parasitics,$(VIEW_SDC_CORNER),VIEW_CAP_SCALES="$(VIEW_CAP_SCALES)")
+	$(call view_session,parasitics,$(VIEWS_DIR)/spd_parasitics,$(VIEW_SDC_CORNER),VIEW_CAP_SCALES="$(VIEW_CAP_SCALES)",,$(PNR_PY))
 
 # Timing model of each mode and corner, one session each, which also times the ports flat for comparison
 define view_model
