@@ -189,7 +189,8 @@ design's function. Each was fixed at its cause.
        with minimum RC. They were also extracted from the database, which holds the platform's via
        resistance, about a quarter of the resistance that sign-off extracts.
      - One extraction of the final DEF with the technology's via resistance, written with the capacitance
-       scale of each sign-off corner.
+       scale of each sign-off corner. The layout tool's own extractor gave 1.7% more capacitance than the
+       sign-off extraction, so the extraction runs in OpenROAD, whose result equals it.
      - ``make handoff`` (``slack_comparison.rst``, bar 2% of the period)
    * - R-8
      - Nothing collected the delivery or tied it to the layout that sign-off judged.

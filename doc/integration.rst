@@ -8,7 +8,7 @@ routed netlist and parasitics. The function, the ports and the register map are 
 specification and the interface specification.
 
 Every figure below comes from the release run of release 1.0 (runs/, record 08): ``make signoff
-THREADS=8 SIGNOFF_FLAGS=--release`` on a clean checkout of commit ``d67933c``, which ended with ``SIGNOFF
+THREADS=8 SIGNOFF_FLAGS=--release`` on a clean checkout of commit ``ddc1afc``, which ended with ``SIGNOFF
 PASS``, followed by ``make handoff handoff-selftest``. That run's routed DEF is byte for byte that of the
 earlier clean-checkout run of ``108ff70`` (record 06), whose figures are the same. The session logs stand
 under ``build/spd/views/work/`` and ``build/spd/handoff_checks/`` of that run.
@@ -125,10 +125,10 @@ idle in both modes, so time it as a crossing between asynchronous clocks or leav
 Parasitics
 ~~~~~~~~~~
 
-The three SPEF files come from one extraction of the final DEF with the kit's nominal rules
-(``IHP_rcx_patterns.rules``) and the resistance of each cut from the technology LEF (Cont 22 ohms, Via1
-to Via4 20, TopVia1 4, TopVia2 2.2), as sign-off extracts. They differ only in the header's capacitance
-unit, which scales every capacitance as the sign-off command scales its corners:
+The three SPEF files come from one extraction of the final DEF in OpenROAD with the kit's nominal rules
+(``IHP_rcx_patterns.rules``, first model) and the resistance of each cut from the technology LEF (Cont 22
+ohms, Via1 to Via4 20, TopVia1 4, TopVia2 2.2), as sign-off extracts. They differ only in the header's
+capacitance unit, which scales every capacitance as the sign-off command scales its corners:
 
 .. list-table::
    :header-rows: 1
@@ -148,14 +148,16 @@ unit, which scales every capacitance as the sign-off command scales its corners:
 
 Resistance is nominal in all three. A SPEF reader applies the scale when it reads the unit, so do not
 scale the files again. The views are extracted from the DEF and not from the layout database, because the
-database keeps the via resistance of the platform's RC script, a tenth of the LEF's. The earlier views
-were extracted from the database and carried about a quarter of the resistance that sign-off extracts.
+database keeps the via resistance of the platform's RC script, a tenth of the LEF's. The layout tool's own
+extractor gave 1.7% more capacitance than the sign-off command's on the same DEF (7.2% on the median net)
+and 0.085 ns less setup slack at the slow corner, so the extraction runs in OpenROAD, whose result equals
+the sign-off extraction.
 
-Against the sign-off command's own typical extraction, the delivered typical file holds 1.7% more
-capacitance over all 56,634 nets (7.2% more on the median net) and 0.4% less resistance. The slack on
-the delivered files, timed flat with each mode's constraints as signed off (drivers included) and one
-corner's libraries, compares with the sign-off figures as below. ``mbist`` equals ``func`` and
-``capture`` equals ``shift`` in every figure.
+The delivered typical file holds the same capacitance and resistance on every one of the 56,634 nets as the
+sign-off command's typical extraction. The slack on the delivered files, timed flat with each mode's
+constraints as signed off (drivers included) and one corner's libraries, lies within 0.001 ns of the
+sign-off figures in every mode and corner, against a bar of 2% of the period (0.150 ns). ``mbist`` equals
+``func`` and ``capture`` equals ``shift`` in every figure.
 
 .. list-table::
    :header-rows: 1
@@ -168,45 +170,40 @@ corner's libraries, compares with the sign-off figures as below. ``mbist`` equal
      - Sign-off hold (ns)
    * - ``func``, ``mbist``
      - slow_1p08V_125C
-     - 0.148
      - 0.233
-     - 0.289
+     - 0.233
+     - 0.287
      - 0.287
    * - ``func``, ``mbist``
      - typ_1p20V_25C
-     - 2.432
      - 2.429
-     - 0.158
+     - 2.429
+     - 0.157
      - 0.157
    * - ``func``, ``mbist``
      - fast_1p32V_m40C
-     - 2.952
      - 2.949
-     - 0.073
+     - 2.949
+     - 0.072
      - 0.072
    * - ``shift``, ``capture``
      - slow_1p08V_125C
-     - 28.287
      - 28.305
-     - 0.284
+     - 28.305
+     - 0.286
      - 0.286
    * - ``shift``, ``capture``
      - typ_1p20V_25C
-     - 29.277
+     - 29.287
      - 29.286
-     - 0.152
+     - 0.157
      - 0.157
    * - ``shift``, ``capture``
      - fast_1p32V_m40C
-     - 29.806
+     - 29.811
      - 29.811
      - 0.072
      - 0.072
-
-The largest difference is the setup slack at slow_1p08V_125C, 0.085 ns below sign-off's, on the path into
-``g_lane[0].u_lane.u_acc_mag.u_macro/A_DIN[35]``. A session of the router on sign-off's own SPEF file
-gives that path 0.233 ns, as sign-off does, so the difference is the extra capacitance of the delivered
-extraction. The signed-off slack remains the sign-off command's.
 
 Models against flat timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -226,19 +223,19 @@ and again with the constraints' sg13g2_buf_2 on every input, the clock pins incl
      - Largest change from the drivers (ns)
    * - input setup
      - +0.003 (``mbist_*``, typ_1p20V_25C)
-     - +0.383 (``mbist_*``, slow_1p08V_125C)
+     - +0.389 (``mbist_*``, slow_1p08V_125C)
    * - input hold
-     - +0.001 (``phase_*``, typ_1p20V_25C)
+     - -0.001 (``mbist_*``, slow_1p08V_125C)
      - +0.094 (``spur_*``, slow_1p08V_125C)
    * - clock to output, late
-     - +0.002 (``mbist_*``, typ_1p20V_25C)
-     - +0.121 (``scan_*``, slow_1p08V_125C)
+     - +0.002 (``mbist_*``, slow_1p08V_125C)
+     - +0.120 (``mbist_*``, slow_1p08V_125C)
    * - clock to output, early
-     - -0.001 (``phase_*``, slow_1p08V_125C)
-     - +0.109 (``cfg_*`` in ``shift``, slow_1p08V_125C)
+     - -0.001 (``phase_*`` in ``shift``, slow_1p08V_125C)
+     - +0.108 (``mbist_*``, slow_1p08V_125C)
 
 The models follow the flat block to within 3 ps over every group, mode and corner. The drivers move the
-flat figures by up to 0.38 ns, because the constraints' buffer drives the port's wire and, on the clock
+flat figures by up to 0.39 ns, because the constraints' buffer drives the port's wire and, on the clock
 pins, delays the whole tree. That share of the sign-off timing belongs to your drivers and wires. The
 worst figures of the ``func`` models are:
 
@@ -251,33 +248,33 @@ worst figures of the ``func`` models are:
      - Hold, fast (ns)
      - Clock to output, early, fast (ns)
    * - ``phase_*``
-     - 0.252
-     - 2.943
-     - 0.656
-     - 1.065
+     - 0.227
+     - 2.923
+     - 0.654
+     - 1.060
    * - ``spur_*``
-     - 0.702
-     - 3.017
-     - 0.510
-     - 0.997
+     - 0.681
+     - 3.014
+     - 0.512
+     - 0.996
    * - ``mbist_*``
-     - -0.136
-     - 4.188
-     - 0.637
-     - 1.181
+     - -0.137
+     - 4.192
+     - 0.626
+     - 1.175
    * - ``cfg_*``, on ``cfg_clk``
-     - 1.421
-     - 1.845
-     - 0.160
-     - 0.541
+     - 1.409
+     - 1.854
+     - 0.157
+     - 0.537
    * - ``scan_*``, on ``clk``
-     - -0.755
-     - 3.112
+     - -0.753
+     - 3.105
      - 0.678
-     - 1.005
+     - 1.002
 
 In ``shift`` and ``capture`` the other groups read the same, and ``cfg_*`` runs on ``clk`` with a setup of
-0.417 ns and a clock-to-output of 2.956 ns at slow_1p08V_125C. The reset ports were left out of the
+0.403 ns and a clock-to-output of 2.966 ns at slow_1p08V_125C. The reset ports were left out of the
 comparison.
 
 Constraints
@@ -371,9 +368,7 @@ Every mode carries a clock uncertainty of 0.225 ns for setup and 0.05 ns for hol
 early and late on cells and nets. The clocks are propagated through the block's own trees, whose insertion
 delay the timing models give as the clock tree path of each clock pin. For a rising edge at the smallest
 clock transition of the tables, the ``func`` models give the figures below. The ``mbist``, ``shift`` and
-``capture`` models give the same for ``clk``, and in the test modes ``cfg_clk`` clocks nothing. The
-``clk`` figures are 0.04 to 0.12 ns above those of the earlier views, which had neither the corner scaling
-nor the technology's via resistance, and the ``cfg_clk`` figures within 0.03 ns of them.
+``capture`` models give the same for ``clk``, and in the test modes ``cfg_clk`` clocks nothing.
 
 .. list-table::
    :header-rows: 1
@@ -383,21 +378,21 @@ nor the technology's via resistance, and the ``cfg_clk`` figures within 0.03 ns 
      - typ_1p20V_25C (ns)
      - fast_1p32V_m40C (ns)
    * - ``clk``, late
-     - 2.014
+     - 2.013
      - 1.286
      - 0.867
    * - ``clk``, early
-     - 1.774
+     - 1.775
      - 1.139
-     - 0.768
+     - 0.769
    * - ``cfg_clk``, late
-     - 0.839
-     - 0.534
-     - 0.357
+     - 0.831
+     - 0.529
+     - 0.354
    * - ``cfg_clk``, early
-     - 0.758
-     - 0.469
-     - 0.308
+     - 0.746
+     - 0.462
+     - 0.305
 
 Your clock tree must allow for these latencies at the block's clock pins.
 
@@ -534,8 +529,9 @@ Not verified yet
 * The models were compared with flat timing at ideal input and clock transitions and the 10 fF load, for
   the five port groups. Other slews and loads, the reset ports, and timing inside a chip across the
   block's edge have not been compared.
-* The delivered parasitics are the router's extraction, not the sign-off command's. The block's
-  signed-off slack figures are from the sign-off command's extraction, which reads 1.7% less capacitance.
+* The delivered parasitics were compared with the sign-off command's extraction of the typical corner
+  only, net by net. The slow and fast files differ from it in the capacitance unit alone, as the sign-off
+  command's own corner files do.
 * Path exceptions with ``-through`` or ``-to`` are missing from the models, as described under Timing
   models. No other exception was looked for in the models.
 * ``make power`` does not record its commit. The hand-off ties its figures to the signed-off layout by

@@ -1,22 +1,47 @@
 Release 1.0
 ===========
 
-``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` on a clean clone of commit ``d67933c``, followed by
+``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` on a clean clone of commit ``ddc1afc``, followed by
 ``make handoff handoff-selftest THREADS=8``. The outline was fixed at the frozen figures, the RTL carried the
 power assertions, and the flow, views and checks were those of the hand-over fixes. Synthesis gave the
 frozen netlist byte for byte, so the floorplan, placement and routing came out as in the run of ``108ff70``
-(record 06): the routed DEF has the same sha256 (``b1361cde...``). The whole target took 33 minutes with
+(record 06): the routed DEF has the same sha256 (``b1361cde...``). The whole target took 35 minutes with
 eight threads, and the hand-off half a minute more, since ``make signoff`` had already written the views.
+
+A first release run, on commit ``d67933c``, passed the same way, but its hand-off showed the delivered
+SPEF files 1.7% heavier in capacitance than the sign-off extraction of the same DEF (7.2% on the median
+net), and the slack on them 0.085 ns below sign-off's at the slow corner, inside the bar of 0.150 ns. The
+layout tool's own extractor, which the parasitics session used, handles coupling differently from the
+OpenROAD extractor that sign-off runs. The session now runs in OpenROAD with the rules' first model as the
+process corner (commit ``fe11dda``). Its typical file then equals the sign-off command's on every net, and
+the slack on the delivered files lies within 0.001 ns of the sign-off figures. The sign-off figures of both
+runs are the same.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Hand-off figure
+     - ``d67933c``
+     - ``ddc1afc``
+   * - capacitance against the sign-off extraction, all nets
+     - +1.7%
+     - +0.0%
+   * - largest slack difference from sign-off
+     - 0.085 ns
+     - 0.001 ns
+   * - largest model - flat difference at the ports
+     - 3 ps
+     - 3 ps
 
 Sign-off
 --------
 
 .. code-block:: text
 
-   PASS  slack        84 of 84 items passed, 258 s
-   PASS  drc          3 of 3 items passed, 602 s
+   PASS  slack        84 of 84 items passed, 237 s
+   PASS  drc          3 of 3 items passed, 557 s
            note: the kit's extra rules were not run: this is a release of over 10,000 cells
-   PASS  mutants      2 of 2 items passed, 698 s
+   PASS  mutants      2 of 2 items passed, 708 s
    PASS  goals        2 of 2 items passed, 0 s
    PASS  record       18 of 18 items passed, 0 s
    SIGNOFF PASS spd: 30 passed; not applicable: frozen, rebuilt, levels, faults
@@ -85,9 +110,8 @@ Hand-off
 
 ``make handoff`` passed with 26 files in ``build/spd/handoff/``, and ``make handoff-selftest`` refused a
 report with another DEF hash and one with a setup slack 0.2 ns better than the delivered parasitics give.
-The slack on the delivered parasitics lay within 0.085 ns of the sign-off figures (bar 0.150 ns), and the timing
-models within 3 ps of flat timing at the ports. The manifest gives the commit ``d67933c`` and a clean work tree. The integration notes give the
-figures of this run.
+The manifest gives the commit ``ddc1afc`` and a clean work tree. The integration notes give the figures of
+this run.
 
 Not run or not checked
 ----------------------

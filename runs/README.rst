@@ -90,7 +90,7 @@ record says otherwise.
      - -
      - -
    * - 08_release_1_0
-     - d67933c
+     - d67933c, ddc1afc
      - SIGNOFF PASS (release)
      - +0.233
      - 0
