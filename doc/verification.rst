@@ -223,8 +223,10 @@ The project's own checks
        length
      - a netlist with two links of a chain swapped
    * - ``make power``
-     - idle and one-lane standard-cell power as shares of full load, and the share of flops behind clock gates
-     - the idle share of the first routed layout (17.8%)
+     - idle and one-lane standard-cell power as shares of full load, and the share of flops behind clock gates,
+       on the routed layout with the sign-off extraction of exactly that layout
+     - the idle share of the first routed layout (17.8%); a build without a routed layout, and a layout that
+       no extraction was made from (``make power-selftest``)
    * - ``make ir-drop``
      - static drop per rail, fed where the chip's TopMetal2 straps cross the block's TopMetal1 straps every 100 um
      - a limit below the result
@@ -235,9 +237,15 @@ The project's own checks
      - insertion delay, skew, SRAM clock pins against their capture registers, slew at every clock-tree pin
      - a DEF with one tree buffer's output cut, and a tightened slew limit
    * - ``make check-floorplan``
-     - utilization, keep-outs, pin sides, the south-edge order against the hub's list, macro orientations, chain
-       balance, routing layers
-     - a DEF with two south-edge pins swapped
+     - the core at the frozen outline and the die within the specification's area, keep-outs, pin sides, the
+       south-edge order against the hub's list, macro orientations, chain balance, routing layers; it reports
+       the utilization
+     - a DEF with two south-edge pins swapped, and settings with the core one site wider
+   * - ``make handoff``
+     - every delivered file present, the sign-off verdict PASS on the layout delivered, slack on the delivered
+       parasitics within 2% of the period of the sign-off figures
+     - a sign-off report with another DEF hash, and one whose setup slack is 0.2 ns better
+       (``make handoff-selftest``)
    * - ``make mutant-replay``
      - each power-only mutant in ``tests/cases/mutants/`` applied to a copy of the RTL fails its named bench
        runs in the simulator with its assertion, and the unpatched RTL passes them
