@@ -1,6 +1,12 @@
 # Functional mode
 
-set core_period 7.52
+# Core clock period of the speed grade. The layout is built for the 150 MHz grade, 6.66 ns; the sign-off
+# of the 133 MHz grade times the same layout with SPD_CORE_PERIOD set to 7.52.
+if {[info exists ::env(SPD_CORE_PERIOD)]} {
+    set core_period $::env(SPD_CORE_PERIOD)
+} else {
+    set core_period 6.66
+}
 set port_period 20.0
 set port_clock cfg_clk
 set asynchronous_resets 1
