@@ -6,7 +6,8 @@ It takes two phase streams of the same device under test, mixes both down at a c
 offset, transforms 256-sample frames, and averages the conjugate product of channel A with channel B
 over up to 4,096 frames. A bin whose averaged product stays coherent leaves the block as a spur
 record. The block is hardened as one flat level, ``spd``, on IHP SG13G2 with the kit's standard
-cells and eight RM_IHPSG13_1P_256x64_c2_bm_bist SRAMs, and closes at 133 MHz at the slow corner.
+cells and eight RM_IHPSG13_1P_256x64_c2_bm_bist SRAMs. It has two speed grades of one layout, which
+close at 133 MHz and at 150 MHz at the slow corner (section Speed grades).
 
 The ports, registers and transfer rules are given in the interface specification.
 This document gives the function, the number formats, the clocking, the floorplan and the budgets.
@@ -238,6 +239,13 @@ butterfly output's magnitude is at most ``2**15`` plus one rounding step per sta
 from which the product's kept bits below are chosen. After the last stage, bin ``k`` (natural order)
 is at address ``bitrev8(k)``.
 
+The lane's complex multiplier has three register stages, the operands, the partial products and the
+sums, and a product changes only three cycles after its operands are loaded. Each of its four 17 x 17
+products is formed in the second stage as two partial products, of the second operand's upper nine bits
+(signed) and of its lower eight bits (unsigned), and the third stage adds the first shifted by eight bits
+to the second, which gives the exact product. Splitting the products so shortens the multiplier's
+longest path, which the speed grades' timing asked for (section Speed grades).
+
 Cross product and magnitude
 ---------------------------
 
@@ -327,9 +335,22 @@ so the banks are never cleared by a separate pass. For every later frame::
     count      = count + consistent
 
 where ``cross`` is the value read from the bank before the update. The banks are single-port, so each
-bin is a read followed by a write, and two bins share four cycles (two reads, then two writes). The
-read data is registered at the SRAM's pins, and the saturating add and the octant compare run in the
-next cycle into the SRAM's data input.
+bin is a read followed by a write, and two bins share four cycles. The transform announces a bin in
+every other cycle (slots 1 and 3 of its four-slot period), two cycles before its product is registered.
+A bin's read request goes to both banks in the cycle of its announcement, the SRAMs read in the next
+cycle, and the read words are registered at the SRAMs' pins one cycle later. In the following cycle the
+saturating adds and the octant compare form the updated words, which are registered together with the
+write request, and the SRAMs write them in the cycle after. A write therefore comes three cycles after
+its read, and with bins two cycles apart the read and write requests of the four-slot period fall in
+four different cycles (reads in slots 1 and 3, writes in slots 0 and 2). The assertion
+``read_apart_from_write`` in ``spd_accum`` holds this in every bench run.
+
+The updated words are registered before they reach the SRAMs' data inputs so that the paths from the
+update logic end at flops. The SRAM's data-input hold at the fast corner needs delay cells on every path
+into those pins; on a path from a register alone they cost nothing, while behind the update logic they
+added their delay to the longest path of the block. The consistency test takes the term's octant as a
+mask of its three adjacent octants, formed when the term is registered, so that the octant of the sum
+selects one bit of it, and the count's increment is formed beside it and only selected.
 
 Bound on the sums. Each product component is at most ``2**18`` and each magnitude at most
 ``1.5 * 2**18``. After 4,096 frames the cross sums are at most ``2**30`` and the magnitude sum at most
@@ -347,6 +368,10 @@ For each bin::
     pass = msum > FLOOR
            and amag * 2**16 >= FRACTION * msum          (48-bit unsigned compare)
            and count >= THRESHOLD
+
+A bin is read from the magnitude bank in the cycle after its issue and from the cross bank one cycle
+later. ``amag`` takes two cycles, the absolute values of both parts and then their combination, so
+that it reaches the compare with the fraction product of the same bin.
 
 ``FRACTION`` is unsigned Q0.16, so a fraction of 0xC000 means 0.75. The product ``FRACTION * msum``
 uses two multipliers of the lane's complex multiplier: ``msum`` is split into two 16-bit halves, each
@@ -452,7 +477,7 @@ Clocks
      - Period
      - Use
    * - ``clk``
-     - 7.52 ns
+     - 6.66 ns (150 MHz grade), 7.52 ns (133 MHz grade)
      - every unit, the register file and the SRAMs
    * - ``cfg_clk``
      - 20 ns
@@ -545,7 +570,7 @@ Modes
      - scan capture, both domains on ``clk``
    * - ``mbist``
      - ``mbist_en`` = 1, ``test_mode`` = 0, ``scan_en`` = 0
-     - at-speed memory BIST from the hub's bus, with ``clk`` at 7.52 ns
+     - at-speed memory BIST from the hub's bus, with ``clk`` at the grade's period
 
 The kit allows no SRAM access in the cycle before or after A_BIST_EN changes. A_BIST_EN therefore comes
 from a second register stage of ``mbist_en``, and both the functional and the BIST memory enables are
@@ -665,6 +690,66 @@ pins (VDD!, VDDARRAY!, VSS!), and TopMetal1 straps run north-south over the whol
 supply pins are its TopMetal1 straps. TopMetal2 belongs to the chip, which draws its straps across the
 block at a pitch of 100 um or finer. The static drop limit is 3% per rail.
 
+Speed grades
+------------
+
+The block has two speed grades, which share one RTL and one layout. The layout is built for the faster
+grade, and each grade's sign-off judges it with its own core period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 133 MHz grade (``spd``)
+     - 150 MHz grade (``spd_150``)
+   * - ``clk`` in ``func`` and ``mbist``, slow corner 1.08 V 125 C, 5% OCV, setup uncertainty 225 ps
+     - 7.52 ns
+     - 6.66 ns
+   * - Hold at the fast corner 1.32 V -40 C, uncertainty 50 ps
+     - no negative slack
+     - no negative slack
+   * - ``cfg_clk``, asynchronous to ``clk``
+     - 20 ns
+     - 20 ns
+   * - Scan shift and capture
+     - 40 ns
+     - 40 ns
+   * - Port budgets: phase streams and records, BIST bus, register port
+     - 3.0, 3.4 and 9.0 ns
+     - 3.0, 3.4 and 9.0 ns
+   * - Core, aspect ratio, pins
+     - 2,177.76 x 1,360.80 um, 1.6:1, the south and west pin order of the floorplan
+     - the same
+   * - Die
+     - at most 3,041,000 um2
+     - at most 3,041,000 um2
+   * - Idle power, one lane at R = 8, flops behind clock gates
+     - at most 15% and 60% of full load, at least 85%, from power runs at 7.52 ns
+     - at most 15% and 60% of full load, at least 85%, from power runs at 6.66 ns
+   * - Static IR drop
+     - 3% per rail
+     - 3% per rail
+   * - Signal layers
+     - Metal1 to Metal5
+     - Metal1 to Metal5
+   * - Throughput at R = 8
+     - at most 8,192 cycles a frame
+     - at most 8,192 cycles a frame
+
+The function at the ports is the same in both grades, cycle for cycle. The constraints take the core
+period from ``SPD_CORE_PERIOD`` and give 6.66 ns when it is unset, so the flow builds the 150 MHz grade,
+and the 133 MHz grade's sign-off sets 7.52 ns. Every other constraint is the same in both grades. One
+layout serves both because a layout that meets 6.66 ns meets 7.52 ns with the same hold, since hold does
+not depend on the period, and the outline, pins, grid and power shares are those of the one layout. Two
+layouts would double the closure and sign-off work for no gain in either grade.
+
+The 150 MHz grade asked for four changes to the RTL, each from a path of the 133 MHz release's sign-off
+report (design review, section Speed-grade findings): the accumulate unit registers its updated words
+before the SRAMs' data inputs and the transform announces a bin every other cycle (section Accumulate
+unit), the coherence test forms ``amag`` in two cycles (section Coherence test), and the complex
+multiplier splits each product in two (section FFT). Together they add two cycles to a frame's
+processing; the bench's workload run measures 4,898 cycles a frame.
+
 RTL freeze
 ----------
 
@@ -672,3 +757,8 @@ The RTL is frozen at commit ``05bf242``, the state that the sign-off runs of the
 from. Commit ``2fdda47`` added the power assertions of the verification notes and nothing else. Synthesis
 ignores them, and its netlist is byte for byte that of the frozen RTL. A later RTL change needs a reason from a report, a review or a failing test, given in its commit
 message, and the same review as the first design.
+
+The 150 MHz grade changed the RTL once more, in the accumulate unit, the transform's bin announcement, the
+coherence test and the complex multiplier (section Speed grades), each for a path of the 133 MHz release's
+sign-off report. Both grades are built from that RTL. The function at the ports is unchanged apart from two
+more cycles of latency per frame, which the bench's limits allow.

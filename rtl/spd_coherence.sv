@@ -29,8 +29,9 @@ module spd_coherence (
     output logic [127:0]       record_data
 );
 
-    // A bin is read from the magnitude bank in the cycle after its issue and from the cross bank two
-    // cycles later, so that its sum magnitude and its fraction product reach the compare together.
+    // A bin is read from the magnitude bank in the cycle after its issue and from the cross bank one
+    // cycle later. The cross sum's magnitude takes two cycles, the absolute parts and then their
+    // combination, so that it and the fraction product reach the compare together.
     logic        running;
     logic        waiting;
     logic [8:0]  next_bin;
@@ -38,6 +39,8 @@ module spd_coherence (
     logic [7:0]  bin [1:6];
     logic [31:0] msum [3:5];
     logic [12:0] count [3:5];
+    logic [31:0] abs_re;
+    logic [31:0] abs_im;
     logic [31:0] amag;
     logic [47:0] product;
     logic        pass;
@@ -54,12 +57,8 @@ module spd_coherence (
         abs32 = value[31] ? 32'(-value) : 32'(value);
     endfunction
 
-    // Magnitude of the cross sum, at most 3 * 2**30, so the 32-bit limit never applies
-    function automatic logic [31:0] mag32(input logic signed [31:0] re, input logic signed [31:0] im);
-        logic [31:0] u;
-        logic [31:0] v;
-        u = abs32(re);
-        v = abs32(im);
+    // Magnitude of the cross sum from its absolute parts, at most 3 * 2**30, so the 32-bit limit never applies
+    function automatic logic [31:0] mag32(input logic [31:0] u, input logic [31:0] v);
         if (u >= v) begin
             mag32 = u + (v >> 1);
         end else begin
@@ -119,8 +118,8 @@ module spd_coherence (
 
     assign mag_men = issue;
     assign mag_addr = next_bin[7:0];
-    assign cross_men = valid[2];
-    assign cross_addr = bin[2];
+    assign cross_men = valid[1];
+    assign cross_addr = bin[1];
 
     // Fraction times magnitude sum, both operands unsigned
     assign mul_load = valid[3];
@@ -137,7 +136,9 @@ module spd_coherence (
         count[4] <= count[3];
         msum[5] <= msum[4];
         count[5] <= count[4];
-        amag <= mag32(cross_word[31:0], cross_word[63:32]);
+        abs_re <= abs32(cross_word[31:0]);
+        abs_im <= abs32(cross_word[63:32]);
+        amag <= mag32(abs_re, abs_im);
     end
 
     // Output slot towards the record buffer

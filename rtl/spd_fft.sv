@@ -310,7 +310,9 @@ module spd_fft (
 
     assign frame_din = write_high ? {round16(mul_im), round16(mul_re), low_q} : top_q;
 
-    // Rounded cross product, announced two cycles ahead to the accumulate unit
+    // Rounded cross product, announced two cycles ahead to the accumulate unit. The products of a period
+    // are registered in slots 2 and 3 and announced in slots 1 and 3, a bin every other cycle, which the
+    // accumulate unit's schedule needs; the second product stays registered until slot 2 of the next period.
     always_ff @(posedge clk) begin
         if (slot_q[1]) begin
             product_re <= round12(mul_re);
@@ -318,7 +320,7 @@ module spd_fft (
         end
     end
 
-    assign product_ahead = busy & product_pass & (slot_q[0] ^ slot_q[1]) & (period_q != 8'd0);
+    assign product_ahead = busy & product_pass & slot_q[0] & (period_q != 8'd0);
     assign product_bin = {previous, slot_q[1]};
 
 endmodule
