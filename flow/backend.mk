@@ -23,30 +23,43 @@ layout-picture: $(IMAGE_LAYOUT)
 floorplan-picture: $(IMAGE_FLOORPLAN)
 
 # Run one back-end stage from the checkpoint before: $(1) stage folder, $(2) script, $(3) previous stage
-# folder, $(4) time limit in seconds. The stamp holds the checksums of the script, both settings files, the
-# constraints and the previous stamp, so the stage reruns when their content changes, never on dates alone.
+# folder, $(4) time limit in seconds, $(5) other inputs, $(6) commands run first, $(7) further variables of the
+# stage. The stamp holds the checksums of the script, both settings files, the constraints, the other inputs
+# and the previous stamp, so the stage reruns when their content changes, never on dates alone.
 define backend_stage
-$(1)/inputs.sha: $(2) $(FLOW_SETTINGS) $(BACKEND_SETTINGS) $(BACKEND_SDC) $(3)/spd.odb spd-stamp-force
+$(1)/inputs.sha: $(2) $(FLOW_SETTINGS) $(BACKEND_SETTINGS) $(BACKEND_SDC) $(5) $(3)/spd.odb spd-stamp-force
 	@mkdir -p $(1)
-	@sha256sum $(2) $(FLOW_SETTINGS) $(BACKEND_SETTINGS) $(BACKEND_SDC) $(3)/inputs.sha > $(1)/inputs.sha.new
+	@sha256sum $(2) $(FLOW_SETTINGS) $(BACKEND_SETTINGS) $(BACKEND_SDC) $(5) $(3)/inputs.sha > $(1)/inputs.sha.new
 	@if cmp -s $(1)/inputs.sha.new $(1)/inputs.sha; then rm $(1)/inputs.sha.new; \
 	else mv $(1)/inputs.sha.new $(1)/inputs.sha; fi
 
 $(1)/spd.odb: $(1)/inputs.sha
 	@echo "layout: $(notdir $(1))"
 	@rm -f $(1)/spd.odb $(1)/spd.def $(1)/spd.v $(1)/spd.gds
+	$(6)
 	@start=$$$$(date +%s); \
-	SPD_SDC=$(SPD_SDC) STAGE_INPUT=$(3)/spd STAGE_OUTPUT=$(1)/spd \
+	SPD_SDC=$(SPD_SDC) STAGE_INPUT=$(3)/spd STAGE_OUTPUT=$(1)/spd $(7) \
 	timeout $(4) $(PNR) -exit $(2) > $(1)/spd.log 2>&1 \
 	|| { tail -20 $(1)/spd.log; echo "layout: $(notdir $(1)) failed, see $(1)/spd.log"; exit 1; }; \
 	echo "layout: $(notdir $(1)) done in $$$$(( $$$$(date +%s) - $$$$start )) s"; \
 	{ grep -h -E "^(slow|fast) (setup|hold):" $(1)/spd.log | tail -4 || true; }
 endef
 
+# Parasitics of the routed layout for the ECO, extracted in OpenROAD as sign-off extracts them: one nominal
+# extraction from the DEF, written for the slow and fast corners with sign-off's capacitance scales
+ECO_PARASITICS := $(STAGE_ECO)/parasitics
+define eco_parasitics
+	@rm -rf $(ECO_PARASITICS) && mkdir -p $(ECO_PARASITICS)
+	@VIEW=parasitics VIEW_CORNER=slow_1p08V_125C VIEW_OUTPUT=$(ECO_PARASITICS)/spd VIEW_WORK=$(ECO_PARASITICS)/work \
+	STAGE_INPUT=$(STAGE_DETAIL_ROUTE)/spd VIEW_CAP_SCALES="slow_1p08V_125C 1.12 fast_1p32V_m40C 0.88" \
+	timeout $(STAGE_TIMEOUT) $(PNR_PY) -exit flow/views.tcl > $(ECO_PARASITICS)/extract.log 2>&1 \
+	|| { tail -20 $(ECO_PARASITICS)/extract.log; echo "layout: extraction for the ECO failed"; exit 1; }
+endef
+
 $(eval $(call backend_stage,$(STAGE_CTS),flow/cts.tcl,$(STAGE_DETAIL_PLACE),$(STAGE_TIMEOUT)))
 $(eval $(call backend_stage,$(STAGE_GLOBAL_ROUTE),flow/global_route.tcl,$(STAGE_CTS),$(STAGE_TIMEOUT)))
 $(eval $(call backend_stage,$(STAGE_DETAIL_ROUTE),flow/detail_route.tcl,$(STAGE_GLOBAL_ROUTE),$(ROUTE_TIMEOUT)))
-$(eval $(call backend_stage,$(STAGE_ECO),flow/eco.tcl,$(STAGE_DETAIL_ROUTE),$(ROUTE_TIMEOUT)))
+$(eval $(call backend_stage,$(STAGE_ECO),flow/eco.tcl,$(STAGE_DETAIL_ROUTE),$(ROUTE_TIMEOUT),flow/views.tcl,$(value eco_parasitics),ECO_SPEF_DIR=$(ECO_PARASITICS)))
 $(eval $(call backend_stage,$(STAGE_FINAL),flow/finish.tcl,$(STAGE_ECO),$(STAGE_TIMEOUT)))
 
 # The final stage writes the GDS and the routed netlist beside its database

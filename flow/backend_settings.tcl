@@ -39,8 +39,9 @@ set cap_margin 10
 set mode_ports {scan_en test_mode mbist_en}
 
 # ECO on extracted parasitics
-# Sign-off reads the slow corner's wires heavier than the router's extraction (slews up to 16 % longer, setup
-# about 0.1 ns less), so the ECO keeps more in hand.
+# The ECO times the routed layout on an OpenROAD extraction of its DEF, made as sign-off makes its own, since the
+# router's extractor read 0.48 ns more setup slack than sign-off on the first 150 MHz layout (0.651 against
+# 0.174 ns). On the equal extraction the two agree within 0.01 ns, and the margins below are kept in hand.
 set eco_setup_margin 0.1
 set eco_slew_margin 20
 set eco_cap_margin 15

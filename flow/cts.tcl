@@ -37,6 +37,74 @@ clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
     -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
     -max_skew $cts_max_skew
 
+# Clock the SRAMs early
+# The tree builder balances each memory gate with the lane's flops, so an SRAM is clocked as late as the
+# registers that capture its read word, and its 5.2 ns access leaves little of the period. Each memory gate
+# is hung instead on the trunk of its lane's tree, the net of the buffer behind the lane gate, and drives its
+# SRAM's two clock pins itself. The SRAM then clocks about 0.6 ns earlier at the slow corner: the read
+# paths gain that time, the paths into the SRAM give it up from the slack of registers, and its data-input
+# hold at the fast corner needs fewer delay cells. Placement is left as it is; the repair below times it.
+proc hang_memory_gates_on_trunk {} {
+    set block [ord::get_db_block]
+    set moved 0
+    set removed 0
+    set gates {}
+    foreach inst [$block getInsts] {
+        set name [string map {\\ {}} [$inst getName]]
+        if {[regexp {^g_lane\[(\d+)\]\.u_lane\.g_memory_clock\[\d+\]\.u_memory_gate\.u_cell$} $name -> lane]} {
+            lappend gates $inst $name $lane
+        }
+    }
+    foreach {gate name lane} $gates {
+        set lane_gate [$block findInst "g_lane\\\[$lane\\\].u_lane.u_lane_gate.u_cell"]
+        if {$lane_gate eq "NULL"} {
+            error "cts: no lane gate for $name"
+        }
+        # The trunk is the output of the one tree buffer that the lane gate drives
+        set trunk_buffers {}
+        foreach iterm [[[$lane_gate findITerm GCLK] getNet] getITerms] {
+            set inst [$iterm getInst]
+            if {$inst ne $lane_gate && [$iterm isInputSignal] && [[$inst getMaster] getName] in $::cts_buffers} {
+                lappend trunk_buffers $inst
+            }
+        }
+        if {[llength $trunk_buffers] != 1} {
+            error "cts: the gate of lane $lane drives [llength $trunk_buffers] tree buffers, not one"
+        }
+        set trunk [[[lindex $trunk_buffers 0] findITerm X] getNet]
+        set clock_pin [$gate findITerm CLK]
+        $clock_pin disconnect
+        $clock_pin connect $trunk
+        incr moved
+        # Take out the tree buffers between the gate and the SRAM's clock pins
+        set gated [[$gate findITerm GCLK] getNet]
+        foreach iterm [$gated getITerms] {
+            set buffer [$iterm getInst]
+            if {$buffer eq $gate || ![$iterm isInputSignal] || [[$buffer getMaster] getName] ni $::cts_buffers} {
+                continue
+            }
+            set buffered [[$buffer findITerm X] getNet]
+            foreach load [$buffered getITerms] {
+                if {[$load getInst] ne $buffer} {
+                    if {![[[$load getInst] getMaster] isBlock]} {
+                        error "cts: the buffer behind $name also drives [[$load getInst] getName]"
+                    }
+                    $load disconnect
+                    $load connect $gated
+                }
+            }
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $buffered
+            incr removed
+        }
+    }
+    if {$moved != 8} {
+        error "cts: found $moved memory gates, not 8"
+    }
+    puts "cts: hung $moved memory gates on their lane's trunk and took out $removed buffers behind them"
+}
+hang_memory_gates_on_trunk
+
 # Give a tree to every clock that the builder left bare
 # A clock of a few registers may keep its port driving the sinks directly, and sign-off wants a built tree.
 foreach clock [all_clocks] {

@@ -11,7 +11,7 @@ set output $::env(STAGE_OUTPUT)
 if {[info exists ::env(ECO_SPEF_DIR)] && $::env(ECO_SPEF_DIR) ne ""} {
     foreach scene [sta::scenes] {
         set corner [lindex [split [$scene name] _] end]
-        read_spef -corner [$scene name] [glob $::env(ECO_SPEF_DIR)/${corner}_*.spef]
+        read_spef -corner [$scene name] [glob $::env(ECO_SPEF_DIR)/*${corner}_*.spef]
     }
     puts "eco: parasitics of $::env(ECO_SPEF_DIR)"
 } else {
