@@ -135,9 +135,10 @@ module spd_accum (
     assign bank_wen = write_valid;
     assign bank_addr = write_valid ? write_bin : product_bin;
 
-    // Check that a read and a write never share the bank's port in one cycle
+    // Check that a read and a write never share the bank's port in one cycle. As in the lane's checks, an
+    // unknown state before the first reset is passed over.
     read_apart_from_write: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-        !(product_ahead && write_valid));
+        (product_ahead & write_valid) !== 1'b1);
 
     // Prepare the product term one cycle before its update
     always_ff @(posedge clk) begin
