@@ -32,7 +32,7 @@ RTL_FILES := $(shell grep -v -e '^[[:space:]]*$$' -e '^[[:space:]]*\#' $(FILE_LI
 include tools/tools.mk
 include model/model.mk
 
-.PHONY: all synth equivalence ci-flow place clean ci signoff-function signoff-early FORCE
+.PHONY: all synth equivalence ci-flow place clean ci signoff-function signoff-function-150 signoff-early FORCE
 all: synth
 
 # Content stamps: $(call stamp,SETTINGS,FILES) rewrites the target only when the digest of the settings and
@@ -102,6 +102,10 @@ PLACED_DEF     ?= $(STAGE_SCAN_STITCH)/spd.def
 
 signoff-function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci-function
+
+# The 150 MHz grade's bench, at its period, and its configuration against the specification's locked limits
+signoff-function-150:
+	$(SIGNOFF) run signoff/spd_150.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci-function-150
 
 signoff-early: place
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(SIGNOFF_OUT)/ci-early

@@ -2,8 +2,9 @@
 
 HANDOFF_DIR := $(SPD_BUILD)/handoff
 HANDOFF_CHECKS := $(SPD_BUILD)/handoff_checks
-HANDOFF_REPORT ?= $(SIGNOFF_OUT)/$(TOP)/report.json
-HANDOFF_POWER ?= $(CHECKS_DIR)/power
+# The hand-off is of the 150 MHz grade, the period the layout is built for and the constraints give by default
+HANDOFF_REPORT ?= $(SIGNOFF_OUT)/spd_150/report.json
+HANDOFF_POWER ?= $(GRADE_150_CHECKS)/power
 HANDOFF_TOLERANCE_PCT := 2
 
 HANDOFF_CASES := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(mode)_$(corner)))
@@ -66,4 +67,13 @@ handoff-selftest: $(VIEW_FILES) $(HANDOFF_SLACKS) $(HANDOFF_MODEL_CHECKS)
 	@grep -q "FAIL slack: setup func slow_1p08V_125C" $(HANDOFF_BAD)/slack.log \
 	    || { cat $(HANDOFF_BAD)/slack.log; echo "handoff-selftest: failed for another reason"; exit 1; }
 	@grep "FAIL slack" $(HANDOFF_BAD)/slack.log
+	@echo "handoff-selftest: sign-off report of the 133 MHz grade's period against the 150 MHz grade's power runs"
+	@$(PYTHON) -c 'import json, sys; report = json.load(open(sys.argv[1])); \
+	    report["figures"]["period_ns"] = 7.52; json.dump(report, open(sys.argv[2], "w"))' \
+	    $(HANDOFF_REPORT) $(HANDOFF_BAD)/report_period.json
+	@if $(call handoff_collect,$(HANDOFF_BAD)/period,$(HANDOFF_BAD)/report_period.json) > $(HANDOFF_BAD)/period.log 2>&1; then \
+	    cat $(HANDOFF_BAD)/period.log; echo "handoff-selftest: the collection passed a bad input"; exit 1; fi
+	@grep -q "FAIL power: .* ran at 6.66 ns, the sign-off report at 7.52 ns" $(HANDOFF_BAD)/period.log \
+	    || { cat $(HANDOFF_BAD)/period.log; echo "handoff-selftest: failed for another reason"; exit 1; }
+	@grep "FAIL power" $(HANDOFF_BAD)/period.log
 	@echo "handoff-selftest: refused as expected"

@@ -16,7 +16,7 @@ VIEW_FILES := $(VIEWS_DIR)/spd.lef $(VIEWS_DIR)/spd.v $(VIEWS_DIR)/spd.gds $(VIE
 # Capacitance scale of each corner's parasitics, as sign-off applies it to one nominal extraction
 VIEW_CAP_SCALES := slow_1p08V_125C 1.12 typ_1p20V_25C 1 fast_1p32V_m40C 0.88
 
-.PHONY: views signoff
+.PHONY: views signoff signoff-133 signoff-150
 
 views: $(VIEW_FILES)
 	@echo "views: $(words $(VIEW_FILES)) files in $(VIEWS_DIR)"
@@ -69,29 +69,48 @@ $(VIEWS_DIR)/spd.gds: $(STAGE_FINAL)/spd.gds
 	cp $< $@
 
 # Whole block from a clean build, then the sign-off command and the project's own checks
-# Each step's result is collected, so that one failure does not hide the others.
+# Each step's result is collected, so that one failure does not hide the others. The layout is built for the
+# 150 MHz grade; each grade's sign-off judges that one layout with its own configuration, and the own checks
+# that read the constraints (power, drop, clock tree) run with the grade's core period in SPD_CORE_PERIOD.
+# make signoff        the 133 MHz grade, signoff/spd.toml, from a clean build
+# make signoff-133    the same on the layout in the build folder, built if missing
+# make signoff-150    the 150 MHz grade, signoff/spd_150.toml, on the layout in the build folder, built if missing
 SIGNOFF_FLAGS ?=
 SIGNOFF_CHECKS := power power-selftest cell-count four-state four-state-selftest scan-shift scan-shift-selftest \
     check-top-metal check-top-metal-selftest ir-drop clock-report check-floorplan check-floorplan-selftest \
     mutant-replay mutant-replay-selftest
+GRADE_150_CHECKS := $(BUILD)/checks_150
 
-# A dry run would still run this recipe, since it calls make, and with it the sign-off command, so it is refused.
-signoff:
+# $(1) clean first (1) or not, $(2) configuration, $(3) core period in ns, $(4) folder of the own checks
+define signoff_recipe
 	@case "$(firstword -$(MAKEFLAGS))" in *n*) echo "signoff: no dry run, since the sign-off command would run"; exit 1;; esac; \
 	passed=""; failed=""; \
 	step() { name=$$1; shift; echo "signoff: $$name"; \
 	    if "$$@"; then passed="$$passed $$name"; echo "signoff: $$name passed"; \
 	    else failed="$$failed $$name"; echo "signoff: $$name FAILED"; fi; }; \
-	step clean $(MAKE) --no-print-directory clean; \
+	$(if $(filter 1,$(1)),step clean $(MAKE) --no-print-directory clean;) \
 	step gds-views $(MAKE) --no-print-directory gds views; \
 	if [ -n "$$failed" ]; then \
 	    echo "signoff: the layout or its views failed, so sign-off and the checks were not run"; \
 	    failed="$$failed sign-off $(SIGNOFF_CHECKS)"; \
 	else \
-	    step sign-off $(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(TOP); \
-	    for check in $(SIGNOFF_CHECKS); do step $$check $(MAKE) --no-print-directory $$check; done; \
+	    step sign-off $(SIGNOFF) run $(2) -D build=$(BUILD) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(basename $(notdir $(2))); \
+	    for check in $(SIGNOFF_CHECKS); do \
+	        step $$check env SPD_CORE_PERIOD=$(3) $(MAKE) --no-print-directory $$check CHECKS_DIR=$(4); \
+	    done; \
 	fi; \
-	echo "signoff: $$(wc -w <<< "$$passed") passed, $$(wc -w <<< "$$failed") failed$${failed:+ (failed:$$failed)}"; \
+	echo "signoff: $(basename $(notdir $(2))): $$(wc -w <<< "$$passed") passed, $$(wc -w <<< "$$failed") failed$${failed:+ (failed:$$failed)}"; \
 	test -z "$$failed"
+endef
+
+# A dry run would still run these recipes, since they call make, and with them the sign-off command, so it is refused.
+signoff:
+	$(call signoff_recipe,1,signoff/spd.toml,7.52,$(CHECKS_DIR))
+
+signoff-133:
+	$(call signoff_recipe,0,signoff/spd.toml,7.52,$(CHECKS_DIR))
+
+signoff-150:
+	$(call signoff_recipe,0,signoff/spd_150.toml,6.66,$(GRADE_150_CHECKS))
 
 -include flow/handoff.mk

@@ -9,8 +9,11 @@ OPENROAD   ?= openroad
         scan-shift scan-shift-selftest ir-drop
 
 # Idle, one-lane and clock-gating figures from the workload, idle and one-lane runs, on the routed block
+# The core period is the speed grade's, which the sign-off targets set in SPD_CORE_PERIOD; by default the
+# 150 MHz grade's, which the constraints also take when it is unset.
+SPD_CORE_PERIOD ?= 6.66
 POWER_COMMAND = $(PYTHON) scripts/power.py --simulator "$(SIM_RUN)" --netlist-options="$(SIM_NETLIST_OPTIONS)" \
-    --openroad $(OPENROAD) --sdc $(SDC_FUNC)
+    --openroad $(OPENROAD) --sdc $(SDC_FUNC) --period-ns $(SPD_CORE_PERIOD)
 
 power:
 	$(POWER_COMMAND) --out $(CHECKS_DIR)/power --routed-def $(FINAL_DIR)/$(TOP).def

@@ -6,6 +6,7 @@ cd "$(dirname "$0")/.."
 steps=(
     "model:make model"
     "function:make signoff-function"
+    "function-150:make signoff-function-150"
     "mutant-replay:make mutant-replay"
     "mutant-replay-selftest:make mutant-replay-selftest"
     "flow:make place"

@@ -194,6 +194,13 @@ def power_figures(args, report, out, provenance):
         for line in text.splitlines():
             if "FAIL" in line:
                 fail("power", f"{power_file}: {line}")
+        # The power runs must be the grade's own, at the core period that sign-off timed
+        period = figures.get("period_ns")
+        match = re.search(r"^core period ([0-9.]+) ns$", text, re.M)
+        if not match:
+            fail("power", f"{power_file} gives no core period")
+        elif period is None or abs(float(match.group(1)) - period) > 1e-6:
+            fail("power", f"{power_file} ran at {match.group(1)} ns, the sign-off report at {period} ns")
         definition = os.path.relpath(args.final / "spd.def")
         signed = (report or {}).get("inputs", {}).get(definition)
         if not layout.is_file():
@@ -220,7 +227,8 @@ def power_figures(args, report, out, provenance):
     version = report.get("version") if report else "unknown"
     release = "yes" if report and report.get("release") else "no"
     lines += ["", "Runs", "----", "",
-              f"The sign-off figures come from ``signoff run signoff/spd.toml``, report {args.report} "
+              f"The sign-off figures come from ``signoff run signoff/{(report or {}).get('name', 'spd')}.toml``, "
+              f"report {args.report} "
               f"(version {version}, release run {release}). The tracked inputs of that report equal the files "
               f"of {provenance['signed_commit']}.", "",
               f"The other figures come from ``make power`` (scripts/power.py), {power_file}. That run does not "

@@ -102,6 +102,8 @@ def main():
     parser.add_argument("--spef", default="", help="parasitics to use instead of the extracted ones")
     parser.add_argument("--spef-glob", default="build/signoff/*/parasitics/typ_1p20V_25C.spef")
     parser.add_argument("--sdc", default="constraints/spd_func.sdc")
+    parser.add_argument("--period-ns", type=float, required=True,
+                        help="core clock period of the speed grade, for the bench runs and the constraints")
     parser.add_argument("--file-list", default="rtl/files.f")
     parser.add_argument("--threads", type=int, default=3)
     parser.add_argument("--sim-timeout", type=int, default=1800)
@@ -141,10 +143,11 @@ def main():
         fail(f"the netlist was not written from {snapshot}, see {out / 'netlist.log'}")
 
     # Find each run's window on the RTL
-    say(f"RTL runs {', '.join(RUNS)} for their windows")
+    period = f"+period_ns={args.period_ns:g}"
+    say(f"RTL runs {', '.join(RUNS)} for their windows, clk at {args.period_ns:g} ns")
     windows = {}
     with concurrent.futures.ThreadPoolExecutor(args.threads) as pool:
-        jobs = [pool.submit(simulate, args, run, models + rtl + bench, "spd_tb", [f"+test={run}"],
+        jobs = [pool.submit(simulate, args, run, models + rtl + bench, "spd_tb", [f"+test={run}", period],
                             out / f"rtl_{run}.log") for run in RUNS]
         for job in jobs:
             run, code, text = job.result()
@@ -164,7 +167,7 @@ def main():
         for run in RUNS:
             start, end = windows[run]
             plusargs = shlex.split(args.netlist_options) + [
-                f"+test={run}", f"+power_from_ns={start}", f"+power_to_ns={end}", f"+power_vcd={out / run}.vcd"]
+                f"+test={run}", period, f"+power_from_ns={start}", f"+power_to_ns={end}", f"+power_vcd={out / run}.vcd"]
             jobs.append(pool.submit(simulate, args, run, gate_files, SCOPE_TOP, plusargs, out / f"gate_{run}.log"))
         for job in jobs:
             run, code, text = job.result()
@@ -184,6 +187,7 @@ def main():
     # Compute power at the typical corner
     say("power analysis at typ_1p20V_25C")
     env = dict(os.environ, POWER_STEP="analysis", POWER_DEF=str(snapshot), POWER_SDC=args.sdc,
+               SPD_CORE_PERIOD=f"{args.period_ns:g}",
                POWER_SPEF=str(parasitics) if spef else "", POWER_ROUTED="1" if routed else "0",
                POWER_RUNS=" ".join(RUNS), POWER_VCD_DIR=str(out))
     log = out / "analysis.log"
@@ -222,7 +226,8 @@ def main():
     say(f"{gated} of {flops} flops are clocked through clock gates"
         + (f", ungated for example {gating.group(3)}" if gated < flops else ""))
     misses = 0
-    lines = [f"layout {layout} ({kind})", f"parasitics {spef if spef else 'estimated from the placement'}"]
+    lines = [f"layout {layout} ({kind})", f"parasitics {spef if spef else 'estimated from the placement'}",
+             f"core period {args.period_ns:g} ns"]
     for run in RUNS:
         lines.append(f"{run}_std_cell_mw {power[run]:.4f} window {windows[run][0]:.1f} {windows[run][1]:.1f} ns")
     for name, value in figures.items():

@@ -71,7 +71,7 @@ reason = "a butterfly output passes 16 bits only when a sample's magnitude excee
 [[coverage.exclude]]
 module = "spd_regfile"
 text = ["return (total > 17'h0FFFF) ? 16'hFFFF : total[15:0];"]
-reason = "the dropped-frame counter saturates only after 65,535 drops, and at every decimation from 8 up the engine's 4,647 cycles per frame are shorter than the 8,192-cycle fill, so no frame is dropped in any bench run"
+reason = "the dropped-frame counter saturates only after 65,535 drops, and at every decimation from 8 up the engine's about 4,650 cycles per frame (4,647 before the 150 MHz grade's two added cycles) are shorter than the 8,192-cycle fill, so no frame is dropped in any bench run"
 
 # Clock-domain crossings between clk and cfg_clk, and the asynchronous resets
 
