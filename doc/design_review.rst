@@ -197,3 +197,62 @@ design's function. Each was fixed at its cause.
      - ``make handoff`` collects views, constraints, pins and power figures with a manifest, and fails on a
        missing file, a verdict other than PASS or another layout.
      - ``make handoff-selftest``
+
+Speed-grade findings
+--------------------
+
+The 133 MHz release's sign-off report, read for a grade at 6.66 ns, gave the findings below. Each was fixed
+where its cause lay, or left with its figure. The runs are in runs/, record 09 (attempts A to D).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 30 30
+
+   * - ID
+     - Finding
+     - Fix
+     - Shown by
+   * - S-1
+     - The worst path, ``cross_word`` through the magnitude and saturating add into ``u_acc_mag``
+       ``A_DIN[35]``, carried two delay cells (1.33 ns) of the SRAM's data-input hold repair, placed on the
+       pin that it shares with short paths.
+     - The accumulate unit registers its updated words before the SRAMs, and the transform announces a bin
+       every other cycle, so that a write three cycles after its read keeps to its own cycle (design
+       specification, Accumulate unit). The consistency test uses a mask of the term's adjacent octants.
+     - Record 09, attempt C: no accumulator SRAM data input below 1.2 ns, the new registers at +0.664 ns;
+       assertion ``read_apart_from_write`` in every bench run
+   * - S-2
+     - The SRAMs were clocked with their capture registers, 5.2 ns of access left little of the period, and
+       every SRAM data input needed hold repair. In attempt B the same repair made the transform's write of
+       a rounded product into ``u_frame_ping`` ``A_DIN[61]`` miss by 0.223 ns.
+     - The clock-tree stage hangs each memory gate on its lane's trunk, about 0.6 ns earlier at the slow
+       corner, and takes out the buffer behind it.
+     - Record 09, attempts B and C: hold at the tree -0.699 to -0.061 ns, delay cells 891 to 149, detailed
+       route -0.223 to +0.651 ns
+   * - S-3
+     - ``u_coherence.amag`` from ``cross_word`` (19 endpoints below 1.0 ns at 7.52 ns).
+     - The cross bank is read one cycle earlier, and ``amag`` takes two cycles.
+     - Record 09, attempt C: +1.004 ns
+   * - S-4
+     - ``u_cmul.ir_q`` from ``a_im_q`` (14 endpoints).
+     - Each product is formed as two partial products, added in the last stage.
+     - Record 09, attempt C: partial products at +0.525 ns
+   * - S-5
+     - ``u_fft.top_q`` and ``u_cmul.a_re_q`` from ``engine_sel``.
+     - None in the RTL: the flow at 6.66 ns buffers the select.
+     - Record 09, attempt C: +0.498 and +0.615 ns
+   * - S-6
+     - The frame SRAM read path, ``ping_word`` from ``u_frame_ping`` ``A_DOUT`` (+0.854 ns at 7.52 ns).
+     - The earlier SRAM clock of S-2. Capture registers at the ``A_DOUT`` pins were not needed.
+     - Record 09, attempt C: read words at +0.628 ns
+   * - S-7
+     - The router's extractor read the first 150 MHz layout 0.48 ns better than sign-off, so the ECO did
+       not see the paths that sign-off sees.
+     - The ECO times the routed layout on an OpenROAD extraction of its DEF, made as sign-off makes it.
+     - Record 09, attempt D: +0.177 ns before the ECO against sign-off's +0.174 ns
+   * - S-8
+     - Guided placement costs about 15% wire length, and lane 0's channel keeps global-route edges over
+       their derated capacity.
+     - Open: the channels were not changed. All such edges have free raw tracks, and detailed routing ends
+       without violations.
+     - Record 09, attempts A to C (26, 16 edges)

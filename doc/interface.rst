@@ -19,7 +19,7 @@ Ports
      - in
      - 1
      -
-     - core clock, 7.52 ns
+     - core clock, 6.66 ns in the 150 MHz grade, 7.52 ns in the 133 MHz grade
    * - ``rst_n``
      - in
      - 1

@@ -532,13 +532,13 @@ port also holds a synchronized copy of the core reset in the ``cfg_clk`` domain.
      - Minimum low time
      - Effect
    * - ``rst_n`` alone
-     - 60 ns (3 ``cfg_clk`` cycles, 8 ``clk`` cycles)
+     - 60 ns (3 ``cfg_clk`` cycles, 8 ``clk`` cycles at 7.52 ns, 9 at 6.66 ns)
      - Every unit of the core returns to idle, a running sweep ends without its records, ``tready`` is low,
        the register file returns to its reset values. The register port withdraws a request in progress and
        gives no ``cfg_ack`` while the core is in reset. A request that is still held high after the reset is
        captured again and served once.
    * - ``cfg_rst_n`` alone
-     - 60 ns (3 ``cfg_clk`` cycles, 8 ``clk`` cycles)
+     - 60 ns (3 ``cfg_clk`` cycles, 8 ``clk`` cycles at 7.52 ns, 9 at 6.66 ns)
      - The register port returns to idle and gives no ``cfg_ack``. The core, its register file and the lanes
        keep running, so a sweep in progress completes with correct records. A write whose request had
        already reached the core is completed by the core with the held address and data, which are not reset.

@@ -57,6 +57,21 @@ accumulate unit, the 20-bit product limit, the 16-bit butterfly limit and the sa
 counter are excluded, each with its derivation in ``signoff/spd.toml``. With the exclusions, the whole
 sign-off run recorded in runs/ gave 100% of lines and branches.
 
+The 150 MHz grade
+-----------------
+
+The grade's configuration runs the same bench at 6.66 ns (``design_150.json``). On the RTL of commit
+``17bb0c8``, ``signoff run signoff/spd_150.toml --only lock,design,bench,coverage,mutants -j 3`` passed
+every item: all twelve runs (16 items), 100% of lines and branches, and the default mutant draw caught 28 of
+30 and 16 of 20 in control logic, as on the release's RTL. The workload's ``frame_cycles`` is 4,898, two
+more than before, from the accumulate unit's extra write stage and the later announcement of every second
+bin. ``make mutant-replay`` passed with all 13 patches. The draws of ``--seed 2`` and ``--seed 3`` were not
+repeated on this RTL. CI runs the grade's lock, design and bench checks (``make signoff-function-150``).
+
+The assertion ``read_apart_from_write`` was seen to fail: a copy of the RTL with the transform's old
+announcement (slots 1 and 2) fails the ``one_lane`` run in the simulator on that assertion, and the bench
+reports two errors in its records.
+
 Mutants
 -------
 
@@ -187,6 +202,10 @@ A failing assertion reports its label and fails the run.
    * - ``gate_open_in_reset``
      - ``spd_clock_gate``
      - every clock gate is open in every cycle of reset
+   * - ``read_apart_from_write``
+     - ``spd_accum``
+     - a read request of the accumulator banks never falls in the cycle of a write request (a schedule rule,
+       not a power rule; added with the 150 MHz grade)
 
 The clock rules also allow an edge in reset. They are clocked on the gated clock itself, so that a gate held
 open anywhere (its enable logic, the wrapper or the cell's pin) is seen. They pass over an unknown state

@@ -3,7 +3,7 @@ Runs
 
 Each row is a run that decided something. Its record, in this folder, gives the paths or report lines,
 the cause, the fix and the figures before and after. Slack is at the slow corner in mode ``func`` unless a
-record says otherwise.
+record says otherwise, with ``clk`` at 7.52 ns up to record 08 and at 6.66 ns from record 09 on.
 
 .. list-table::
    :header-rows: 1
@@ -98,3 +98,39 @@ record says otherwise.
      - 0 over raw capacity
      - 0
      - 878,783
+   * - 09_speed_grade_150, attempt A
+     - 41e4829
+     - sign-off timing
+     - -0.036
+     - -0.036
+     - +0.087
+     - 26 edges over derated capacity, 0 over raw
+     - -
+     - -
+   * - 09_speed_grade_150, attempt B
+     - 17bb0c8
+     - ECO
+     - -0.221 (flow)
+     - -1.327 (flow)
+     - +0.075 (flow)
+     - -
+     - -
+     - -
+   * - 09_speed_grade_150, attempt C
+     - d15ae19 (clock tree only)
+     - sign-off timing
+     - +0.174
+     - 0
+     - +0.079
+     - 16 edges over derated capacity, 0 over raw
+     - -
+     - -
+   * - 09_speed_grade_150, attempt D
+     - b521925
+     - SIGNOFF PASS spd_150
+     - +0.169
+     - 0
+     - +0.093
+     - 16 edges over derated capacity, 0 over raw
+     - 0
+     - 936,350
