@@ -7,11 +7,16 @@ and time it at the chip level from its Liberty models, one for each mode and cor
 routed netlist and parasitics. The function, the ports and the register map are in the design
 specification and the interface specification.
 
-Every figure below comes from the release run of release 1.0 (runs/, record 08): ``make signoff
-THREADS=8 SIGNOFF_FLAGS=--release`` on a clean checkout of commit ``ddc1afc``, which ended with ``SIGNOFF
-PASS``, followed by ``make handoff handoff-selftest``. That run's routed DEF is byte for byte that of the
-earlier clean-checkout run of ``108ff70`` (record 06), whose figures are the same. The session logs stand
-under ``build/spd/views/work/`` and ``build/spd/handoff_checks/`` of that run.
+The block has two speed grades, 150 MHz and 133 MHz, which share one RTL and one layout (design
+specification, section Speed grades). The layout is built for the 150 MHz grade, and the hand-off is of
+that grade, with ``clk`` at 6.66 ns. A chip that runs the block at 133 MHz uses the same views with ``clk``
+at 7.52 ns.
+
+Every figure below comes from the sign-off and hand-off runs of release 1.1 (runs/, record 10), made on the
+layout built for the 150 MHz grade at commit ``bfe2a52``, unless a row says otherwise. The sign-off
+run judged that layout with the 150 MHz grade's configuration (``signoff/spd_150.toml``) and ended with
+``SIGNOFF PASS``, and ``make handoff handoff-selftest`` followed. The session logs stand under
+``build/spd/views/work/`` and ``build/spd/handoff_checks/`` of that run.
 
 Deliverables
 ------------
@@ -19,11 +24,15 @@ Deliverables
 ``make handoff`` collects the delivery into ``build/spd/handoff/``. It makes the views first
 (``make views``, which runs the layout stages too if they are not up to date), times the block on them,
 then copies the files, writes the figures and the comparisons, and lists every file with its sha256 and
-size in ``manifest.txt``, together with the commit and whether the work tree was clean. ``make signoff``
-rebuilds everything from an empty build folder, runs the sign-off command and the project's own checks,
-and ends with a line ``signoff: N passed, N failed``. ``SIGNOFF_FLAGS`` passes options to the sign-off
-command, for example ``make signoff SIGNOFF_FLAGS=--release`` for the release bars. Run ``make handoff``
-after it.
+size in ``manifest.txt``, together with the commit and whether the work tree was clean.
+
+``make signoff-150`` signs off the 150 MHz grade on the layout in the build folder and builds the layout
+first if it is missing. It runs the sign-off command with ``signoff/spd_150.toml`` and then the project's
+own checks at 6.66 ns, which write to ``build/spd/checks_150/``, and ends with a line
+``signoff: spd_150: N passed, N failed``. ``SIGNOFF_FLAGS`` passes options to the sign-off command, for
+example ``make signoff-150 SIGNOFF_FLAGS=--release`` for the release bars. Run ``make handoff`` after it.
+``make signoff`` does the same for the 133 MHz grade from an empty build folder, and the hand-off reads
+nothing of it.
 
 .. list-table::
    :header-rows: 1
@@ -54,7 +63,7 @@ after it.
      - ``make handoff``, from the final DEF
    * - ``power.rst``
      - power figures with the run that made each
-     - ``make handoff``, from the sign-off report and ``make power``
+     - ``make handoff``, from the sign-off report and ``make power`` at 6.66 ns
    * - ``slack_comparison.rst``
      - slack on the delivered parasitics against the sign-off figures
      - ``make handoff``
@@ -66,14 +75,16 @@ after it.
      - ``make handoff``
 
 The target fails, after it has written all that it can, when a file is missing, when the sign-off report
-``build/signoff/spd/report.json`` is missing or its verdict is not PASS, when the final DEF or GDS
+``build/signoff/spd_150/report.json`` is missing or its verdict is not PASS, when the final DEF or GDS
 differs from the one whose sha256 the report holds, when a file that the views were made from changed
 since (the views' stamp names the scripts, settings, constraints and the final DEF), when a mode's
-constraints differ from those that sign-off read, when the power figures come from another layout or
-miss a bar of their own, when the corner SPEF files differ in more than their capacitance unit, or when
-a slack on the delivered parasitics lies more than 2% of the 7.52 ns period (0.150 ns) from the sign-off
-figure. ``make handoff-selftest`` shows it refuse a report whose DEF hash is another and a report whose
-setup slack is 0.2 ns better than the delivered parasitics give.
+constraints differ from those that sign-off read, when the power figures of
+``build/spd/checks_150/power/`` come from another layout or another core period than the report's or miss
+a bar of their own, when the corner SPEF files differ in more than their capacitance unit, or when a slack
+on the delivered parasitics lies more than 2% of the 6.66 ns period (0.133 ns) from the sign-off figure.
+``make handoff-selftest`` shows it refuse a report whose DEF hash is another, a report whose setup slack is
+0.2 ns better than the delivered parasitics give, and a report at the 133 MHz grade's period against the
+150 MHz grade's power runs.
 
 Timing models
 ~~~~~~~~~~~~~
@@ -149,15 +160,18 @@ capacitance unit, which scales every capacitance as the sign-off command scales 
 Resistance is nominal in all three. A SPEF reader applies the scale when it reads the unit, so do not
 scale the files again. The views are extracted from the DEF and not from the layout database, because the
 database keeps the via resistance of the platform's RC script, a tenth of the LEF's. The layout tool's own
-extractor gave 1.7% more capacitance than the sign-off command's on the same DEF (7.2% on the median net)
-and 0.085 ns less setup slack at the slow corner, so the extraction runs in OpenROAD, whose result equals
-the sign-off extraction.
+extractor is optimistic on this layout. After the ECO it gave a worst setup slack of 0.651 ns at the slow
+corner, against 0.169 ns at sign-off, so the extraction runs in OpenROAD, whose result equals the sign-off
+extraction.
 
-The delivered typical file holds the same capacitance and resistance on every one of the 56,634 nets as the
-sign-off command's typical extraction. The slack on the delivered files, timed flat with each mode's
-constraints as signed off (drivers included) and one corner's libraries, lies within 0.001 ns of the
-sign-off figures in every mode and corner, against a bar of 2% of the period (0.150 ns). ``mbist`` equals
-``func`` and ``capture`` equals ``shift`` in every figure.
+The delivered typical file matches the sign-off command's typical extraction over all 59,627 nets. The
+total capacitance, the total resistance and the capacitance of the median net each differ by less than
+0.05%. The slack on the delivered files was timed flat with each mode's constraints as signed off (drivers
+included) and one corner's libraries. Setup at every corner and hold at the typical and fast corners agree
+with the sign-off figures within 0.002 ns. Hold at the slow corner reads lower on the delivered files than
+sign-off's figure, by 0.055 ns in ``func`` and ``mbist`` and by 0.083 ns in ``shift`` and ``capture``. Both
+lie within the hand-off's bar, and the binding hold corner is the fast one, where the two agree. ``mbist``
+equals ``func`` and ``capture`` equals ``shift`` in every figure.
 
 .. list-table::
    :header-rows: 1
@@ -170,40 +184,40 @@ sign-off figures in every mode and corner, against a bar of 2% of the period (0.
      - Sign-off hold (ns)
    * - ``func``, ``mbist``
      - slow_1p08V_125C
-     - 0.233
-     - 0.233
-     - 0.287
-     - 0.287
+     - 0.167
+     - 0.169
+     - 0.279
+     - 0.333
    * - ``func``, ``mbist``
      - typ_1p20V_25C
-     - 2.429
-     - 2.429
-     - 0.157
-     - 0.157
+     - 1.620
+     - 1.619
+     - 0.177
+     - 0.177
    * - ``func``, ``mbist``
      - fast_1p32V_m40C
-     - 2.949
-     - 2.949
-     - 0.072
-     - 0.072
+     - 2.123
+     - 2.122
+     - 0.094
+     - 0.093
    * - ``shift``, ``capture``
      - slow_1p08V_125C
-     - 28.305
-     - 28.305
-     - 0.286
-     - 0.286
+     - 27.841
+     - 27.840
+     - 0.250
+     - 0.333
    * - ``shift``, ``capture``
      - typ_1p20V_25C
-     - 29.287
-     - 29.286
-     - 0.157
-     - 0.157
+     - 29.002
+     - 29.000
+     - 0.177
+     - 0.177
    * - ``shift``, ``capture``
      - fast_1p32V_m40C
-     - 29.811
-     - 29.811
-     - 0.072
-     - 0.072
+     - 29.652
+     - 29.651
+     - 0.094
+     - 0.093
 
 Models against flat timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -222,20 +236,20 @@ and again with the constraints' sg13g2_buf_2 on every input, the clock pins incl
      - Largest model - flat (ns)
      - Largest change from the drivers (ns)
    * - input setup
-     - +0.003 (``mbist_*``, typ_1p20V_25C)
-     - +0.389 (``mbist_*``, slow_1p08V_125C)
+     - +0.001 (``phase_*``, fast_1p32V_m40C)
+     - -0.093 (``scan_*``, slow_1p08V_125C)
    * - input hold
-     - -0.001 (``mbist_*``, slow_1p08V_125C)
-     - +0.094 (``spur_*``, slow_1p08V_125C)
+     - -0.001 (``scan_*``, typ_1p20V_25C)
+     - +0.108 (``scan_*``, slow_1p08V_125C)
    * - clock to output, late
-     - +0.002 (``mbist_*``, slow_1p08V_125C)
-     - +0.120 (``mbist_*``, slow_1p08V_125C)
+     - +0.002 (``phase_*``, slow_1p08V_125C)
+     - +0.128 (``mbist_*``, slow_1p08V_125C)
    * - clock to output, early
-     - -0.001 (``phase_*`` in ``shift``, slow_1p08V_125C)
-     - +0.108 (``mbist_*``, slow_1p08V_125C)
+     - -0.001 (``cfg_*`` on ``cfg_clk``, slow_1p08V_125C)
+     - +0.116 (``mbist_*``, slow_1p08V_125C)
 
-The models follow the flat block to within 3 ps over every group, mode and corner. The drivers move the
-flat figures by up to 0.39 ns, because the constraints' buffer drives the port's wire and, on the clock
+The models follow the flat block to within 2 ps over every group, mode and corner. The drivers move the
+flat figures by up to 0.13 ns, because the constraints' buffer drives the port's wire and, on the clock
 pins, delays the whole tree. That share of the sign-off timing belongs to your drivers and wires. The
 worst figures of the ``func`` models are:
 
@@ -248,33 +262,33 @@ worst figures of the ``func`` models are:
      - Hold, fast (ns)
      - Clock to output, early, fast (ns)
    * - ``phase_*``
-     - 0.227
-     - 2.923
-     - 0.654
-     - 1.060
+     - 0.207
+     - 2.891
+     - 0.628
+     - 1.053
    * - ``spur_*``
-     - 0.681
-     - 3.014
-     - 0.512
+     - 0.553
+     - 2.998
+     - 0.489
      - 0.996
    * - ``mbist_*``
-     - -0.137
-     - 4.192
-     - 0.626
-     - 1.175
+     - 0.245
+     - 3.759
+     - 0.571
+     - 1.067
    * - ``cfg_*``, on ``cfg_clk``
-     - 1.409
-     - 1.854
-     - 0.157
-     - 0.537
+     - 1.833
+     - 1.811
+     - 0.101
+     - 0.536
    * - ``scan_*``, on ``clk``
-     - -0.753
-     - 3.105
-     - 0.678
-     - 1.002
+     - -0.676
+     - 3.372
+     - 0.623
+     - 1.005
 
 In ``shift`` and ``capture`` the other groups read the same, and ``cfg_*`` runs on ``clk`` with a setup of
-0.403 ns and a clock-to-output of 2.966 ns at slow_1p08V_125C. The reset ports were left out of the
+0.839 ns and a clock-to-output of 2.910 ns at slow_1p08V_125C. The reset ports were left out of the
 comparison.
 
 Constraints
@@ -298,15 +312,16 @@ pins and two supply pins.
      - Layer
      - Order
    * - South
-     - 199, from x = 49.82 to 2,147.90 um, about 10.56 um apart
+     - 199, centres from x = 49.92 to 2,148.00 um, about 10.56 um apart
      - Metal2
      - west to east in the hub's order of ``flow/hub_pin_order.txt``: phase stream A, phase stream B, the BIST
        bus, the spur records
    * - West
-     - 97, from y = 53.66 to 1,329.62 um
+     - 97, centres from y = 53.76 to 1,329.72 um
      - Metal3
-     - ``clk``, ``rst_n``, ``cfg_clk``, ``test_mode``, ``cfg_rst_n`` and the register port between y = 465 and
-       585 um, ``scan_en`` at 593.36 um, the scan ports spread along the edge next to their chains
+     - ``clk`` at y = 454.02 um, ``rst_n``, ``cfg_clk``, ``test_mode``, ``cfg_rst_n`` and the register port
+       between y = 501 and 584 um, ``scan_en`` at 587.58 um, the scan ports spread along the edge next to
+       their chains
    * - North, east
      - none
      -
@@ -326,16 +341,17 @@ y = 290.43 and 1,372.77 um. The block has nothing on TopMetal2.
 You are asked to draw TopMetal2 straps east-west across the block at a pitch of 100 um or finer for each
 net, and to join them to the TopMetal1 straps with TopVia2 at every crossing. The block's own drop check
 (``make ir-drop``) feeds each rail at those crossings, with the VSS straps midway between the VDD straps
-and four phases of the grid against the block, and holds the static drop within 3% of the supply per rail.
-Feed your own drop analysis at the same crossings. A grid that is coarser than 100 um is outside what the
-block was checked for.
+and four phases of the grid against the block, and holds the static drop within the specification's limit
+of 3% of the supply per rail. Feed your own drop analysis at the same crossings. A grid that is coarser
+than 100 um is outside what the block was checked for.
 
-The power figures come from ``make power`` on the routed layout at the typical corner with the sign-off
-run's typical parasitics, and land in ``build/spd/checks/power/power.txt``. ``power.rst`` in the hand-off
-collects them with the sign-off command's own figures and names the run of each. In the release run the workload drew 37.57 mW of standard-cell power, idle 7.6% and one lane 48.1%
-of that, and 96.5% of the flops sit behind a clock gate. The sign-off command's own power run of the workload gave
-38.39 mW in all, of which 3.21 mW in the SRAMs. The drop fed at the TopMetal2 crossings was 0.077% on VDD
-and 0.085% on VSS.
+The power figures come from ``make power`` with ``clk`` at 6.66 ns, on the routed layout at the typical
+corner with the 150 MHz sign-off run's typical parasitics, and land in
+``build/spd/checks_150/power/power.txt``. ``power.rst`` in the hand-off collects them with the sign-off
+command's own figures and names the run of each. In that power run the workload drew 44.69 mW of
+standard-cell power, idle 7.0% and one lane 47.3% of that, and 96.8% of the flops sit behind a clock gate.
+The sign-off command's own power run of the workload gave 45.47 mW in all, of which 3.28 mW in the SRAMs.
+The drop fed at the TopMetal2 crossings was 0.114% on VDD and 0.088% on VSS.
 
 Clocks
 ------
@@ -349,7 +365,7 @@ Clocks
      - Modes
    * - core clock
      - ``clk``
-     - 7.52 ns
+     - 6.66 ns
      - ``func``, ``mbist``
    * - register port clock
      - ``cfg_clk``
@@ -378,23 +394,25 @@ clock transition of the tables, the ``func`` models give the figures below. The 
      - typ_1p20V_25C (ns)
      - fast_1p32V_m40C (ns)
    * - ``clk``, late
-     - 2.013
-     - 1.286
-     - 0.867
+     - 2.067
+     - 1.315
+     - 0.876
    * - ``clk``, early
-     - 1.775
-     - 1.139
-     - 0.769
+     - 1.194
+     - 0.759
+     - 0.504
    * - ``cfg_clk``, late
-     - 0.831
-     - 0.529
-     - 0.354
+     - 0.853
+     - 0.540
+     - 0.360
    * - ``cfg_clk``, early
-     - 0.746
-     - 0.462
-     - 0.305
+     - 0.795
+     - 0.492
+     - 0.327
 
-Your clock tree must allow for these latencies at the block's clock pins.
+Your clock tree must allow for these latencies at the block's clock pins. The early figure of ``clk`` is
+that of the SRAMs' clock pins, not of any register. Each SRAM is clocked from the trunk of its lane's tree,
+ahead of the registers, so that its 5.2 ns read leaves room in the period (design review, S-2).
 
 Modes
 -----
@@ -462,17 +480,17 @@ driving each input and a load of 10 fF on each output.
      - asynchronous in ``func`` and ``mbist``, ``clk`` in ``shift`` and ``capture``
      - one ``clk`` period in ``func`` and ``mbist``, 3.0 in test modes
 
-In the layout run, after the ECO stage and on the router's own extraction, the worst setup slack was
-0.332 ns at slow_1p08V_125C and the worst hold slack 0.085 ns at fast_1p32V_m40C, in ``func`` and
-``mbist`` (``build/spd/10_eco/spd_corners.rpt``).
+The block meets these budgets in every mode at sign-off, with the slacks of the table under Parasitics.
+Use those figures rather than the layout run's own report after the ECO
+(``build/spd/10_eco/spd_corners.rpt``), because that report comes from the layout tool's extractor.
 
 Scan chains
 -----------
 
-The block holds eight scan chains of muxed-D flops (sg13g2_sdfrbpq_1), 6,563 flops in all. Chain ``i``
-runs from ``scan_in[i]`` to ``scan_out[i]``. No lockup latch is needed, because the register port runs on
-``clk`` in test mode. The lengths are from the scan stitching of the layout run
-(``build/spd/05_scan_stitch/spd.log``):
+The block holds eight scan chains of muxed-D flops (sg13g2_sdfrbpq_1, and sg13g2_sdfrbpq_2 for 374 of
+them), 7,117 flops in all. Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. No lockup latch is
+needed, because the register port runs on ``clk`` in test mode. The lengths are from the scan stitching of
+the layout run (``build/spd/05_scan_stitch/spd.log``):
 
 .. list-table::
    :header-rows: 1
@@ -487,14 +505,14 @@ runs from ``scan_in[i]`` to ``scan_out[i]``. No lockup latch is needed, because 
      - 6
      - 7
    * - Flops
-     - 820
-     - 820
-     - 821
-     - 820
-     - 820
-     - 821
-     - 820
-     - 821
+     - 889
+     - 890
+     - 889
+     - 890
+     - 890
+     - 889
+     - 890
+     - 890
 
 The 82 flops of the register port stand at the head of chain 4. Shift with ``test_mode`` and ``scan_en``
 at 1 and both clocks at 40 ns. ``make scan-shift`` passes a pattern through each chain of the routed
@@ -514,7 +532,7 @@ bypassed and the tester drives both resets as inputs on ``clk``.
    * - Reset
      - Minimum low time
    * - ``rst_n`` alone
-     - 60 ns (3 ``cfg_clk`` cycles, 8 ``clk`` cycles)
+     - 60 ns (3 ``cfg_clk`` cycles, 9 ``clk`` cycles at 6.66 ns)
    * - ``cfg_rst_n`` alone
      - 60 ns
    * - both together
@@ -530,15 +548,20 @@ Not verified yet
   the five port groups. Other slews and loads, the reset ports, and timing inside a chip across the
   block's edge have not been compared.
 * The delivered parasitics were compared with the sign-off command's extraction of the typical corner
-  only, net by net. The slow and fast files differ from it in the capacitance unit alone, as the sign-off
-  command's own corner files do.
+  only, in total and on the median net. The slow and fast files differ from it in the capacitance unit
+  alone, as the sign-off command's own corner files do.
+* The cause of the lower slow-corner hold slack on the delivered files, up to 0.083 ns below sign-off's
+  figure, was not looked for.
+* The hand-off's slack and model comparisons were made at the 150 MHz grade's period only.
 * Path exceptions with ``-through`` or ``-to`` are missing from the models, as described under Timing
   models. No other exception was looked for in the models.
 * ``make power`` does not record its commit. The hand-off ties its figures to the signed-off layout by
-  the DEF's sha256, and the sign-off figures to the commits whose files equal the report's inputs.
+  the DEF's sha256 and to the grade by the core period, and the sign-off figures to the commits whose
+  files equal the report's inputs.
 * ``constraints/spd_common.sdc`` is not among the sign-off report's inputs. The hand-off covers it only
   through the views' stamp.
-* The abstract was read back in OpenROAD and matches the DEF in size, pins and pin shapes. Routing a chip
-  over it and joining its TopMetal1 straps from TopMetal2 has not been tried.
+* The abstract of release 1.0 was read back in OpenROAD and matched its DEF in size, pins and pin shapes.
+  That of this release, written by the same views session, was not read back. Routing a chip over it and
+  joining its TopMetal1 straps from TopMetal2 has not been tried.
 * No chip-level drop analysis with your grid has been made. The block's figure assumes the grid described
   under Power.

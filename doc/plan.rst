@@ -591,11 +591,11 @@ Size
 ----
 
 The first plan estimated about 32,000 cells. At two lanes, which the eight SRAMs and the one-lane power
-target need, the routed block holds about 56,000 placed standard cells, fillers and decaps apart. The
-lanes and the zoom units hold about 90% of its logic and flops, and about 72% of all placed cells, since
-the buffers that timing repair, the clock tree and the scan enable tree add carry no unit in their names.
-``make cell-count`` reports the count of the final DEF by kind and by unit. For the routed block of
-commit ``108ff70`` it gives:
+target need, the routed block of release 1.1 holds about 59,000 placed standard cells, fillers and decaps
+apart. The lanes and the zoom units hold about 90% of its logic and flops, and about 73% of all placed
+cells, since the buffers that timing repair, the clock tree and the scan enable tree add carry no unit in
+their names. ``make cell-count`` reports the count of the final DEF by kind and by unit. For the routed
+block of commit ``bfe2a52`` it gives:
 
 .. list-table::
    :header-rows: 1
@@ -603,30 +603,31 @@ commit ``108ff70`` it gives:
    * - Kind
      - Cells
    * - logic and flops
-     - 45,029
+     - 48,119
    * - repair buffers and resized gates
-     - 5,834
+     - 5,600
    * - tie cells
-     - 1,757
+     - 1,788
    * - clock tree buffers
-     - 1,373
+     - 1,482
    * - hold buffers
-     - 1,006
+     - 858
    * - scan enable tree
-     - 676
+     - 815
    * - port buffers
-     - 265
+     - 271
    * - clock gates
      - 60
    * - antenna diodes
-     - 22
+     - 19
    * - all standard cells
-     - 56,022
+     - 59,012
 
-Of the logic and flops, the two lanes hold 13,221 and 13,274 cells and the two zoom units 6,943 and
-6,934, together 40,372. The register file, record arbiter, BIST unit, sequencer, register port and input
-stage hold the other 4,657. Synthesis gives 47,517 cells, which the sign-off size check compares with the
-specification's ceiling.
+Of the logic and flops, the two lanes hold 14,689 and 14,645 cells and the two zoom units 6,999 and
+7,011, together 43,344. The register file, record arbiter, BIST unit, sequencer, register port, input
+stage and top level hold the other 4,775. Synthesis gives 49,740 cells, which the sign-off size check
+compares with the specification's ceiling. Release 1.0 held 56,022 placed cells and 47,517 synthesized;
+the 150 MHz grade's added registers and partial products account for most of the difference.
 
 Floorplan
 ---------

@@ -134,3 +134,12 @@ record says otherwise, with ``clk`` at 7.52 ns up to record 08 and at 6.66 ns fr
      - 16 edges over derated capacity, 0 over raw
      - 0
      - 936,350
+   * - 10_release_1_1
+     - bfe2a52
+     - SIGNOFF PASS (release), both grades
+     - +0.169 (150 MHz), +1.029 (133 MHz)
+     - 0
+     - +0.093
+     - 16 edges over derated capacity, 0 over raw
+     - 0
+     - 936,352
