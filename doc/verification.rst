@@ -65,8 +65,38 @@ The grade's configuration runs the same bench at 6.66 ns (``design_150.json``). 
 every item: all twelve runs (16 items), 100% of lines and branches, and the default mutant draw caught 28 of
 30 and 16 of 20 in control logic, as on the release's RTL. The workload's ``frame_cycles`` is 4,898, two
 more than before, from the accumulate unit's extra write stage and the later announcement of every second
-bin. ``make mutant-replay`` passed with all 13 patches. The draws of ``--seed 2`` and ``--seed 3`` were not
-repeated on this RTL. CI runs the grade's lock, design and bench checks (``make signoff-function-150``).
+bin. ``make mutant-replay`` passed with all 13 patches. CI runs the grade's lock, design and bench checks
+(``make signoff-function-150``).
+
+The other two draws were run on the RTL of release 1.1 (commit ``bfe2a52``) with ``signoff run
+signoff/spd.toml --only mutants --seed N -j 7``. Neither passes its bars, and neither counts for sign-off,
+which takes the default draw.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - All modules
+     - Control logic
+     - On the RTL of ``2fdda47``
+   * - ``--seed 2``
+     - 27 of 30
+     - 13 of 20 (bar 14)
+     - 27 of 30, 13 of 20
+   * - ``--seed 3``
+     - 25 of 30 (bar 26)
+     - 15 of 20
+     - 26 of 30, 16 of 20
+
+Two survivors of ``--seed 3`` lie in the code that the 150 MHz grade changed, and both are listed misses.
+Bit 30 of the registered magnitude sum (``u_accum.mag_din[30]`` stuck at 0) is set only by a magnitude sum
+of at least ``2**30``, which no bench run reaches in its frame counts; only the 4,096-frame simulation
+comes near it. The load condition of the transform's product register held at 1 (``rtl/spd_fft.sv:317``)
+changes nothing that is read: in the product pass the register then takes in slots 0 and 1 the same product
+that it held from slot 3, and outside that pass the accumulate unit does not read it. The sign-off command's
+proof did not decide it within its time, so it stays a survivor. The bench is locked for the 150 MHz grade,
+so no test was added for either, and the other survivors of both draws are of the kinds listed under
+Mutants.
 
 The assertion ``read_apart_from_write`` was seen to fail: a copy of the RTL with the transform's old
 announcement (slots 1 and 2) fails the ``one_lane`` run in the simulator on that assertion, and the bench
