@@ -88,6 +88,7 @@ module spd #(
     logic [LANES*128-1:0] record_data;
 
     logic                 mem_hold;
+    logic                 mem_hold_next;
     logic                 bist_en;
     logic [LANES*4-1:0]   bist_men;
     logic                 bist_wen;
@@ -258,7 +259,7 @@ module spd #(
             .record_valid  (record_valid[i]),
             .record_ready  (record_ready[i]),
             .record_data   (record_data[128*i +: 128]),
-            .mem_hold      (mem_hold),
+            .mem_hold_next (mem_hold_next),
             .bist_en       (bist_en),
             .bist_men      (bist_men[4*i +: 4]),
             .bist_wen      (bist_wen),
@@ -298,6 +299,7 @@ module spd #(
         .mbist_rdata  (mbist_rdata),
         .mbist_rvalid (mbist_rvalid),
         .mem_hold     (mem_hold),
+        .mem_hold_next (mem_hold_next),
         .bist_en      (bist_en),
         .bist_men     (bist_men),
         .bist_wen     (bist_wen),

@@ -23,7 +23,7 @@ module spd_lane #(
     output logic         record_valid,
     input  logic         record_ready,
     output logic [127:0] record_data,
-    input  logic         mem_hold,
+    input  logic         mem_hold_next,
     input  logic         bist_en,
     input  logic [3:0]   bist_men,
     input  logic         bist_wen,
@@ -38,6 +38,7 @@ module spd_lane #(
     localparam int CROSS = 2;
     localparam int MAG = 3;
 
+    logic               mem_hold;
     logic               lane_clk;
     logic               engine_clk;
     logic               lane_gate_enable;
@@ -146,6 +147,15 @@ module spd_lane #(
             lane_gate_enable <= 1'b1;
         end else begin
             lane_gate_enable <= (~lane_done_next & lane_work) | bist_en;
+        end
+    end
+
+    // Register the memory hold-off beside the lane's memories, on the free-running clock
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            mem_hold <= 1'b0;
+        end else begin
+            mem_hold <= mem_hold_next;
         end
     end
 

@@ -16,6 +16,7 @@ module spd_mbist #(
     output logic [63:0]          mbist_rdata,
     output logic                 mbist_rvalid,
     output logic                 mem_hold,
+    output logic                 mem_hold_next,
     output logic                 bist_en,
     output logic [LANES*4-1:0]   bist_men,
     output logic                 bist_wen,
@@ -64,6 +65,14 @@ module spd_mbist #(
 
     assign bist_en = enable_copy2;
     assign mem_hold = (enable_copy1 ^ enable_copy2) | (enable_copy2 ^ enable_copy3);
+
+    // Hold-off of the next cycle, registered in each lane beside its memories
+    assign mem_hold_next = (mbist_en ^ enable_copy1) | (enable_copy1 ^ enable_copy2);
+
+    // Check that the lanes' registered copies equal the hold-off used here. The copies are cleared in
+    // reset like the delayed enables, so the check starts one edge after the reset ends.
+    hold_next_leads_hold: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+        $past(rst_n) === 1'b1 |-> mem_hold === $past(mem_hold_next));
     assign mbist_active = enable_copy1;
     assign mbist_rise = enable_copy1 & ~enable_copy2;
 
