@@ -1,7 +1,7 @@
 # Hand-off of spd to the chip
 
-HANDOFF_DIR := $(SPD_BUILD)/handoff
-HANDOFF_CHECKS := $(SPD_BUILD)/handoff_checks
+HANDOFF_DIR ?= $(SPD_BUILD)/handoff
+HANDOFF_CHECKS ?= $(SPD_BUILD)/handoff_checks
 # The hand-off is of the 150 MHz grade, the period the layout is built for and the constraints give by default
 HANDOFF_REPORT ?= $(SIGNOFF_OUT)/spd_150/report.json
 HANDOFF_POWER ?= $(GRADE_150_CHECKS)/power
@@ -14,12 +14,15 @@ HANDOFF_MODEL_CHECKS := $(foreach case,$(HANDOFF_CASES),$(HANDOFF_CHECKS)/model_
 .PHONY: handoff handoff-selftest
 
 # Slack of each mode and corner on the delivered parasitics, timed flat as sign-off times it
+# Time the sessions in OpenROAD, the timer of sign-off. On a hold path the router's timer takes an output
+# delay's reference pin at its late clock arrival, less reconvergence pessimism, where sign-off takes the early
+# one, so it read the outputs about 0.14 ns lower at the slow corner.
 slack_inputs = VIEW_SPEF=$(VIEWS_DIR)/spd_$(2).spef VIEW_SDC=constraints/spd_$(1).sdc
 
 define handoff_slack
-$(HANDOFF_CHECKS)/slack_$(1)_$(2).txt: $(VIEWS_DIR)/inputs.sha $(VIEWS_DIR)/spd_$(2).spef
+$(HANDOFF_CHECKS)/slack_$(1)_$(2).txt: $(VIEWS_DIR)/inputs.sha $(VIEWS_DIR)/spd_$(2).spef flow/handoff.mk
 	@rm -f $$@
-	$$(call view_session,slack,$(HANDOFF_CHECKS)/slack_$(1)_$(2),$(2),$(call slack_inputs,$(1),$(2)),$(HANDOFF_CHECKS))
+	$$(call view_session,slack,$(HANDOFF_CHECKS)/slack_$(1)_$(2),$(2),$(call slack_inputs,$(1),$(2)),$(HANDOFF_CHECKS),$(PNR_PY))
 endef
 $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call handoff_slack,$(mode),$(corner)))))
 
@@ -36,7 +39,7 @@ $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call hand
 
 # Run the collection and its checks: $(1) output folder, $(2) sign-off report
 define handoff_collect
-	$(PYTHON) scripts/handoff.py --out $(1) --report $(2) --final $(STAGE_FINAL) --views $(VIEWS_DIR) \
+	$(PYTHON) scripts/handoff.py --out $(1) --report $(2) --final $(VIEW_FINAL) --views $(VIEWS_DIR) \
 	    --view-work $(VIEWS_WORK) --checks $(HANDOFF_CHECKS) --power $(HANDOFF_POWER) \
 	    --modes "$(VIEW_MODES)" --corners "$(VIEW_CORNERS)" --tolerance-pct $(HANDOFF_TOLERANCE_PCT)
 endef
@@ -52,7 +55,7 @@ handoff-selftest: $(VIEW_FILES) $(HANDOFF_SLACKS) $(HANDOFF_MODEL_CHECKS)
 	@echo "handoff-selftest: sign-off report with another DEF hash"
 	@$(PYTHON) -c 'import json, sys; report = json.load(open(sys.argv[1])); \
 	    report["inputs"][sys.argv[2]] = "0" * 64; json.dump(report, open(sys.argv[3], "w"))' \
-	    $(HANDOFF_REPORT) $(STAGE_FINAL)/spd.def $(HANDOFF_BAD)/report_def.json
+	    $(HANDOFF_REPORT) $(VIEW_FINAL)/spd.def $(HANDOFF_BAD)/report_def.json
 	@if $(call handoff_collect,$(HANDOFF_BAD)/def,$(HANDOFF_BAD)/report_def.json) > $(HANDOFF_BAD)/def.log 2>&1; then \
 	    cat $(HANDOFF_BAD)/def.log; echo "handoff-selftest: the collection passed a bad input"; exit 1; fi
 	@grep -q "FAIL layout: .*spd.def differs from the one sign-off judged" $(HANDOFF_BAD)/def.log \

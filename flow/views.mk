@@ -1,6 +1,8 @@
 # Block views of spd for chip integration
 
-VIEWS_DIR := $(SPD_BUILD)/views
+# The final layout that the views are made of, by default the base's
+VIEW_FINAL ?= $(STAGE_FINAL)
+VIEWS_DIR ?= $(SPD_BUILD)/views
 VIEWS_WORK := $(VIEWS_DIR)/work
 VIEW_SCRIPT := flow/views.tcl
 VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
@@ -22,9 +24,9 @@ views: $(VIEW_FILES)
 	@echo "views: $(words $(VIEW_FILES)) files in $(VIEWS_DIR)"
 
 # Stamp the script, the settings, the constraints, the final stage's stamp and the DEF that the sessions read
-$(VIEWS_DIR)/inputs.sha: $(VIEW_SCRIPT) $(FLOW_SETTINGS) $(BACKEND_SETTINGS) $(BACKEND_SDC) $(STAGE_FINAL)/spd.odb spd-stamp-force
+$(VIEWS_DIR)/inputs.sha: $(VIEW_SCRIPT) $(FLOW_SETTINGS) $(BACKEND_SETTINGS) $(BACKEND_SDC) $(VIEW_FINAL)/spd.odb spd-stamp-force
 	@mkdir -p $(VIEWS_DIR)
-	@sha256sum $(VIEW_SCRIPT) $(FLOW_SETTINGS) $(BACKEND_SETTINGS) $(BACKEND_SDC) $(STAGE_FINAL)/inputs.sha $(STAGE_FINAL)/spd.def > $@.new
+	@sha256sum $(VIEW_SCRIPT) $(FLOW_SETTINGS) $(BACKEND_SETTINGS) $(BACKEND_SDC) $(VIEW_FINAL)/inputs.sha $(VIEW_FINAL)/spd.def > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # Run one view session: $(1) view, $(2) output without suffix, $(3) corner, $(4) further variables,
@@ -34,7 +36,7 @@ define view_session
 	@rm -rf $(or $(5),$(VIEWS_WORK))/$(notdir $(2))
 	@mkdir -p $(or $(5),$(VIEWS_WORK))
 	@start=$$(date +%s); \
-	VIEW=$(1) VIEW_CORNER=$(3) VIEW_OUTPUT=$(2) VIEW_WORK=$(or $(5),$(VIEWS_WORK))/$(notdir $(2)) STAGE_INPUT=$(STAGE_FINAL)/spd $(4) \
+	VIEW=$(1) VIEW_CORNER=$(3) VIEW_OUTPUT=$(2) VIEW_WORK=$(or $(5),$(VIEWS_WORK))/$(notdir $(2)) STAGE_INPUT=$(VIEW_FINAL)/spd $(4) \
 	timeout $(VIEW_TIMEOUT) $(or $(6),$(PNR)) -exit $(VIEW_SCRIPT) > $(or $(5),$(VIEWS_WORK))/$(notdir $(2)).log 2>&1 \
 	|| { tail -20 $(or $(5),$(VIEWS_WORK))/$(notdir $(2)).log; \
 	     echo "views: $(notdir $(2)) failed, see $(or $(5),$(VIEWS_WORK))/$(notdir $(2)).log"; exit 1; }; \
@@ -64,7 +66,7 @@ $(VIEWS_DIR)/spd_%.sdc: $(VIEWS_DIR)/inputs.sha $(VIEWS_DIR)/spd_$(VIEW_SDC_CORN
 	@rm -f $@
 	$(call view_session,constraints,$(basename $@),$(VIEW_SDC_CORNER),VIEW_SPEF=$(VIEWS_DIR)/spd_$(VIEW_SDC_CORNER).spef VIEW_SDC=constraints/spd_$*.sdc)
 
-$(VIEWS_DIR)/spd.gds: $(STAGE_FINAL)/spd.gds
+$(VIEWS_DIR)/spd.gds: $(VIEW_FINAL)/spd.gds
 	@mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
