@@ -16,6 +16,9 @@ source $rc_script
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layer_min-$signal_layer_max
 
+# Add the spare cells among their units
+source [file join [file dirname [info script]] spares.tcl]
+
 # Repair slew, load and fanout, then setup, and legalize
 # Global placement leaves the netlist as synthesized, so this is the first timing repair.
 estimate_parasitics -placement

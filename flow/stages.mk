@@ -56,7 +56,7 @@ $(eval $(call spd_stage,$(STAGE_SCAN_SWAP),flow/scan_swap.tcl,,$(STAGE_FLOORPLAN
 $(eval $(call spd_stage,$(STAGE_PDN),flow/pdn.tcl,,$(STAGE_SCAN_SWAP)))
 $(eval $(call spd_stage,$(STAGE_GLOBAL_PLACE),flow/global_place.tcl,$(SPD_SDC_FILES) $(FLOW_CHECKS),$(STAGE_PDN)))
 $(eval $(call spd_stage,$(STAGE_SCAN_STITCH),flow/scan_stitch.tcl,$(SPD_SDC_FILES) $(FLOW_CHECKS),$(STAGE_GLOBAL_PLACE)))
-$(eval $(call spd_stage,$(STAGE_DETAIL_PLACE),flow/detail_place.tcl,$(SPD_SDC_FILES) $(FLOW_CHECKS),$(STAGE_SCAN_STITCH)))
+$(eval $(call spd_stage,$(STAGE_DETAIL_PLACE),flow/detail_place.tcl,$(SPD_SDC_FILES) $(FLOW_CHECKS) flow/spares.tcl,$(STAGE_SCAN_STITCH)))
 
 # Pictures of the legalized placement, drawn from its DEF
 $(IMAGE_PLACED) $(IMAGE_DENSITY) &: $(STAGE_DETAIL_PLACE)/spd.odb flow/picture.tcl
