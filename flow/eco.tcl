@@ -32,24 +32,62 @@ foreach inst [$block getInsts] {
 }
 save_snapshot routed
 
-# Repair load, slew, setup and hold with the standing cells locked
-# Only new and resized cells are legalized, so the wires of all other nets stay as routed.
+# Repair load, slew, setup and hold, then legalize with the standing cells locked
+# Only new and resized cells are legalized, so the wires of all other nets stay as routed. The cells are
+# locked only around the legalization, since the repair leaves a locked cell at its size.
 remove_fillers
-set locked {}
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked [$inst getName]
-    }
-}
 global_route -start_incremental
 repair_limits $eco_slew_margin $eco_cap_margin
+
+# Put a strong buffer behind each weak buffer that an SRAM output drives across a long span
+# The SRAM's output pins take only a small load, so repair keeps their first buffer weak and cannot size
+# it up, and a capture register placed far away then misses setup behind it.
+set eco_weak_buffers {sg13g2_buf_1 sg13g2_buf_2}
+set eco_memory_buffer sg13g2_buf_4
+set eco_memory_span 150
+set dbu [$block getDbUnitsPerMicron]
+set strengthened 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $eco_weak_buffers} {
+        continue
+    }
+    set from_memory 0
+    foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+        if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+            set from_memory 1
+        }
+    }
+    set out [[$inst findITerm X] getNet]
+    if {!$from_memory || $out eq "NULL"} {
+        continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$out getITerms] {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                     + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+    if {$span > $eco_memory_span} {
+        lassign [$inst getLocation] x y
+        insert_buffer -net [$out getName] -buffer_cell $eco_memory_buffer -location [list [expr {$x / double($dbu)}] \
+            [expr {$y / double($dbu)}]] -buffer_name memory_drive -net_name memory_drive
+        incr strengthened
+    }
+}
+puts "eco: $strengthened weak buffers behind SRAM outputs get a strong buffer"
+
 repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin
+set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "LOCKED" && [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
-        $inst setPlacementStatus PLACED
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+            && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $name
     }
 }
 detailed_placement
