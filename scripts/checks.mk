@@ -12,8 +12,9 @@ OPENROAD   ?= openroad
 # The core period is the speed grade's, which the sign-off targets set in SPD_CORE_PERIOD; by default the
 # 150 MHz grade's, which the constraints also take when it is unset.
 SPD_CORE_PERIOD ?= 6.66
+BENCH_DIR ?= tb
 POWER_COMMAND = $(PYTHON) scripts/power.py --simulator "$(SIM_RUN)" --netlist-options="$(SIM_NETLIST_OPTIONS)" \
-    --openroad $(OPENROAD) --sdc $(SDC_FUNC) --period-ns $(SPD_CORE_PERIOD)
+    --openroad $(OPENROAD) --sdc $(SDC_FUNC) --period-ns $(SPD_CORE_PERIOD) --file-list $(FILE_LIST) --bench-dir $(BENCH_DIR)
 
 power:
 	$(POWER_COMMAND) --out $(CHECKS_DIR)/power --routed-def $(FINAL_DIR)/$(TOP).def

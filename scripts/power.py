@@ -105,6 +105,7 @@ def main():
     parser.add_argument("--period-ns", type=float, required=True,
                         help="core clock period of the speed grade, for the bench runs and the constraints")
     parser.add_argument("--file-list", default="rtl/files.f")
+    parser.add_argument("--bench-dir", default="tb", help="folder of the bench's files")
     parser.add_argument("--threads", type=int, default=3)
     parser.add_argument("--sim-timeout", type=int, default=1800)
     args = parser.parse_args()
@@ -114,7 +115,7 @@ def main():
     for stale in list(out.glob("*.vcd")) + [out / "power.txt"]:
         stale.unlink(missing_ok=True)
     models = kit_models()
-    bench = ["tb/spd_tb_pkg.sv", "tb/spd_tb.sv"]
+    bench = [f"{args.bench_dir}/spd_tb_pkg.sv", f"{args.bench_dir}/spd_tb.sv"]
     rtl = [line.strip() for line in Path(args.file_list).read_text().splitlines()
            if line.strip() and not line.strip().startswith("#")]
 
