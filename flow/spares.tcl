@@ -43,6 +43,8 @@ set spare_groups {
     cfg_port 1 u_cfg_port.* plain
 }
 set spare_clock_port clk
+# The reset synchronizers' flops take the raw reset, so no spare takes its reset from them
+set spare_reset_excluded {*u_rst_sync_*}
 set spare_tie_cell sg13g2_tielo
 set spare_tie_pin L_LO
 set spare_tie_fanout 8
@@ -67,7 +69,15 @@ set clock_flops {}
 foreach iterm [$core_clock getITerms] {
     set inst [$iterm getInst]
     if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "CLK" && [$inst findITerm RESET_B] ne "NULL"} {
-        lappend clock_flops $inst
+        set excluded 0
+        foreach pattern $spare_reset_excluded {
+            if {[string match $pattern [$inst getName]]} {
+                set excluded 1
+            }
+        }
+        if {!$excluded} {
+            lappend clock_flops $inst
+        }
     }
 }
 if {[llength $clock_flops] == 0} {
