@@ -51,3 +51,13 @@ define equivalence_check
 	    -e "s|@CONSTANTS@|$(if $(4),$(EQUIV_SCAN_CONSTANTS))|" tools/eqcheck.yaml.in > $(2)/job.yaml
 	cd $$(realpath $(2)) && $(EQUIV) --config job.yaml 2>&1 | tee eqcheck.log
 endef
+
+# Synthesis of a metal-only patch onto the spare cells' kinds: $(call synthesize_patch,OUT_NETLIST,TOP,SOURCE,KINDS)
+define synthesize_patch
+	rm -f $(1)
+	mkdir -p $(dir $(1))
+	PATCH_TOP=$(2) PATCH_SOURCE=$(3) PATCH_OUT=$(1) PATCH_CELLS="$(4)" SYNTH_LIBS="$(LIB_SLOW)" \
+	SYNTH_TECH_LEF=$(TECH_LEF) SYNTH_LEFS="$(CELL_LEFS)" \
+	$(SYNTH) tools/synth_patch.tcl 2>&1 | tee $(basename $(1)).log
+	test -s $(1)
+endef
