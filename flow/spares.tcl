@@ -5,13 +5,13 @@
 # antenna rule, since a change in the metal layers can add no cell. The groups beside the register file and
 # the sequencer also hold a flop and two multiplexers a bit for a late register of up to ten bits, and strong
 # buffers for settings that must cross the die to the lanes. The coherence test decides which bins leave, so
-# a late change of the record rule lands there, and each lane's coherence unit holds two groups of its own
-# besides the four spread over the lane. NAND2 is the most common gate of a mapped change, so each group
+# a late change of the record rule lands there, and each lane's coherence unit holds three groups of its own
+# besides the three spread over the lane. NAND2 is the most common gate of a mapped change, so each group
 # holds more of it than of the other gates.
 set spare_group_cells {
     sg13g2_sdfrbpq_1 4
     sg13g2_inv_1 4
-    sg13g2_nand2_1 5
+    sg13g2_nand2_1 6
     sg13g2_nor2_1 3
     sg13g2_a21oi_1 3
     sg13g2_o21ai_1 3
@@ -29,10 +29,10 @@ set spare_register_cells {
     sg13g2_buf_4 4
 }
 set spare_groups {
-    coherence0 2 g_lane[0].u_lane.u_coherence.* plain
-    coherence1 2 g_lane[1].u_lane.u_coherence.* plain
-    lane0 4 g_lane[0].u_lane.* plain
-    lane1 4 g_lane[1].u_lane.* plain
+    coherence0 3 g_lane[0].u_lane.u_coherence.* plain
+    coherence1 3 g_lane[1].u_lane.u_coherence.* plain
+    lane0 3 g_lane[0].u_lane.* plain
+    lane1 3 g_lane[1].u_lane.* plain
     zoom0 1 g_lane[0].u_zoom.* plain
     zoom1 1 g_lane[1].u_zoom.* plain
     input 1 u_input.* plain
