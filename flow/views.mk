@@ -18,7 +18,7 @@ VIEW_FILES := $(VIEWS_DIR)/spd.lef $(VIEWS_DIR)/spd.v $(VIEWS_DIR)/spd.gds $(VIE
 # Capacitance scale of each corner's parasitics, as sign-off applies it to one nominal extraction
 VIEW_CAP_SCALES := slow_1p08V_125C 1.12 typ_1p20V_25C 1 fast_1p32V_m40C 0.88
 
-.PHONY: views signoff signoff-133 signoff-150
+.PHONY: views signoff signoff-clean-133 signoff-133 signoff-150
 
 views: $(VIEW_FILES)
 	@echo "views: $(words $(VIEW_FILES)) files in $(VIEWS_DIR)"
@@ -74,8 +74,8 @@ $(VIEWS_DIR)/spd.gds: $(VIEW_FINAL)/spd.gds
 # Each step's result is collected, so that one failure does not hide the others. The layout is built for the
 # 150 MHz grade; each grade's sign-off judges that one layout with its own configuration, and the own checks
 # that read the constraints (power, drop, clock tree) run with the grade's core period in SPD_CORE_PERIOD.
-# make signoff        the 133 MHz grade, signoff/spd.toml, from a clean build
-# make signoff-133    the same on the layout in the build folder, built if missing
+# make signoff        from a clean build: the base at both grades, then the ECO layout at both grades
+# make signoff-133    the 133 MHz grade, signoff/spd.toml, on the layout in the build folder, built if missing
 # make signoff-150    the 150 MHz grade, signoff/spd_150.toml, on the layout in the build folder, built if missing
 SIGNOFF_FLAGS ?=
 SIGNOFF_CHECKS := power power-selftest cell-count four-state four-state-selftest scan-shift scan-shift-selftest \
@@ -107,6 +107,16 @@ endef
 
 # A dry run would still run these recipes, since they call make, and with them the sign-off command, so it is refused.
 signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-clean-133 || status=1; \
+	$(MAKE) --no-print-directory signoff-150 || status=1; \
+	$(MAKE) --no-print-directory eco-signoff-133 || status=1; \
+	$(MAKE) --no-print-directory eco-signoff-150 || status=1; \
+	if [ $$status -eq 0 ]; then echo "signoff: all four configurations passed"; \
+	else echo "signoff: FAILED, see the lines of each configuration above"; fi; \
+	exit $$status
+
+signoff-clean-133:
 	$(call signoff_recipe,1,signoff/spd.toml,7.52,$(CHECKS_DIR))
 
 signoff-133:
