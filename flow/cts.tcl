@@ -102,6 +102,25 @@ proc hang_memory_gates_on_trunk {} {
         error "cts: found $moved memory gates, not 8"
     }
     puts "cts: hung $moved memory gates on their lane's trunk and took out $removed buffers behind them"
+
+    # Keep each trunk within the library's fanout limit: where the tree builder left too many loads on it,
+    # a buffer takes over the memory gates
+    foreach lane {0 1} {
+        set trunk [[[$block findInst "g_lane\\\[$lane\\\].u_lane.g_memory_clock\\\[0\\\].u_memory_gate.u_cell"] findITerm CLK] getNet]
+        set loads [expr {[llength [$trunk getITerms]] - 1}]
+        if {$loads <= $::cts_cluster_size} {
+            continue
+        }
+        set pins {}
+        foreach iterm [$trunk getITerms] {
+            if {[string match "*u_memory_gate*" [[$iterm getInst] getName]]} {
+                lappend pins [get_pins "[[$iterm getInst] getName]/CLK"]
+            }
+        }
+        insert_buffer -load_pins $pins -buffer_cell $::cts_mend_buffer -buffer_name lane${lane}_memory_trunk \
+            -net_name lane${lane}_memory_trunk
+        puts "cts: lane $lane's trunk had $loads loads, so a buffer now drives its [llength $pins] memory gates"
+    }
 }
 hang_memory_gates_on_trunk
 

@@ -12,6 +12,7 @@ MACROS = ["RM_IHPSG13_*"]
 
 # Kind of a standard cell, by master and then by instance name; the first match wins
 KINDS = [
+    ("spare cells and their ties", "name", ["spare_*"]),
     ("antenna diodes", "master", ["sg13g2_antennanp"]),
     ("tie cells", "master", ["sg13g2_tiehi", "sg13g2_tielo"]),
     ("clock gates", "master", ["sg13g2_slgcp_*", "sg13g2_lgcp_*"]),
