@@ -15,7 +15,7 @@ ECO_PATCH_KINDS := sg13g2_dfrbpq_1 sg13g2_inv_1 sg13g2_nand2_1 sg13g2_nor2_1 sg1
     sg13g2_xor2_1 sg13g2_xnor2_1 sg13g2_mux2_1 sg13g2_buf_2 sg13g2_buf_4
 ECO_PATCH_SPARE_OF := sg13g2_dfrbpq_1=sg13g2_sdfrbpq_1
 
-.PHONY: eco-patch eco-patch-update eco-layout eco-gds
+.PHONY: eco-patch eco-patch-update eco-layout eco-gds eco-check
 
 eco-patch: $(ECO_PATCH_DIR)/check.pass
 eco-layout: $(STAGE_ECO_FINAL)/spd.odb
@@ -48,7 +48,7 @@ eco-patch-update: $(ECO_PATCH_MAPPED)
 # The change on the base's final layout, and the final views of the changed layout
 $(eval $(call backend_stage,$(STAGE_METAL_ECO),flow/eco_spares.tcl,$(STAGE_FINAL),$(ROUTE_TIMEOUT),$(ECO_PATCH_FILE) $(ECO_PATCH_DIR)/check.pass,,ECO_PATCH=$(ECO_PATCH_FILE)))
 
-# Extract the changed layout as sign-off does, then time the change on it; the final stage waits for the check
+# Extract the changed layout as sign-off does, then time the change on it
 define eco_check_parasitics
 	@rm -rf $(STAGE_ECO_CHECK)/parasitics && mkdir -p $(STAGE_ECO_CHECK)/parasitics
 	@VIEW=parasitics VIEW_CORNER=slow_1p08V_125C VIEW_OUTPUT=$(STAGE_ECO_CHECK)/parasitics/spd \
@@ -58,9 +58,11 @@ define eco_check_parasitics
 	|| { tail -20 $(STAGE_ECO_CHECK)/parasitics/extract.log; echo "layout: extraction of the ECO failed"; exit 1; }
 endef
 $(eval $(call backend_stage,$(STAGE_ECO_CHECK),flow/eco_check.tcl,$(STAGE_METAL_ECO),$(STAGE_TIMEOUT),flow/views.tcl,$(value eco_check_parasitics),ECO_SPEF_DIR=$(STAGE_ECO_CHECK)/parasitics))
+$(eval $(call backend_stage,$(STAGE_ECO_FINAL),flow/finish.tcl,$(STAGE_METAL_ECO),$(STAGE_TIMEOUT)))
 
-# The check writes the changed layout through unchanged, so the final stage reads it from there
-$(eval $(call backend_stage,$(STAGE_ECO_FINAL),flow/finish.tcl,$(STAGE_ECO_CHECK),$(STAGE_TIMEOUT)))
+# The check is a target of its own, so that a change that misses it still leaves a layout for sign-off to judge
+.PHONY: eco-check
+eco-check: $(STAGE_ECO_CHECK)/spd.odb
 
 $(STAGE_ECO_FINAL)/spd.gds $(STAGE_ECO_FINAL)/spd.v $(STAGE_ECO_FINAL)/spd.def: $(STAGE_ECO_FINAL)/spd.odb
 	@test -s $@ || { echo "layout: $@ is missing"; exit 1; }
@@ -80,7 +82,8 @@ define eco_signoff_recipe
 	    if "$$@"; then passed="$$passed $$name"; echo "signoff: $$name passed"; \
 	    else failed="$$failed $$name"; echo "signoff: $$name FAILED"; fi; }; \
 	step eco-build $(MAKE) --no-print-directory eco-sources eco-synth eco-gds; \
-	if [ -n "$$failed" ]; then \
+	step eco-check $(MAKE) --no-print-directory eco-check; \
+	if [ "$$failed" = " eco-build" ] || [ "$$failed" = " eco-build eco-check" ]; then \
 	    echo "signoff: the ECO layout or its sources failed, so sign-off and the checks were not run"; \
 	    failed="$$failed sign-off $(ECO_SIGNOFF_CHECKS)"; \
 	else \

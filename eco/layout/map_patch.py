@@ -138,6 +138,8 @@ def main():
     parser.add_argument("--max-fanout", type=int, default=8, help="the library's fanout limit")
     parser.add_argument("--fanout-reserve", type=int, default=2,
                         help="loads kept free on a frozen net for inputs that a stand-in joins")
+    parser.add_argument("--frozen-net-weight", type=float, default=1.0,
+                        help="weight of a frozen net's length against a patch net's")
     parser.add_argument("--join-inputs", action="store_true",
                         help="let a gate with two inputs joined stand in for a smaller kind")
     parser.add_argument("--out", required=True)
@@ -449,13 +451,15 @@ def main():
         position = {name: pull(name, placed) for name in patch}
 
     # Improve the assignment by moves to free spares and swaps of like cells, on the half perimeter of the nets
+    # A net of the frozen layout is driven by a weak flop or gate that cannot be resized, so its length
+    # counts several times over
     def net_length(net, placed):
         points = ([anchor[net]] if net in anchor else []) + [placed[name] for name in members[net]]
         if len(points) < 2:
             return 0.0
         xs = [x for x, _ in points]
         ys = [y for _, y in points]
-        return max(xs) - min(xs) + max(ys) - min(ys)
+        return (max(xs) - min(xs) + max(ys) - min(ys)) * (args.frozen_net_weight if net in base_net else 1.0)
 
     def cell_nets(name):
         return {net for pin, net in patch[name][1].items() if pin not in ("CLK", "RESET_B")}
