@@ -32,7 +32,7 @@ $(ECO_PATCH_NETLIST): $(ECO_PATCH_DIR)/netlist.stamp
 $(ECO_PATCH_MAPPED): $(ECO_PATCH_NETLIST) $(STAGE_FINAL)/spd.def eco/layout/map_patch.py eco/layout/boundary.txt
 	$(PYTHON) eco/layout/map_patch.py --netlist $(ECO_PATCH_NETLIST) --def $(STAGE_FINAL)/spd.def \
 	    --lef $(PLATFORM)/lef/sg13g2_stdcell.lef --boundary eco/layout/boundary.txt --source $(ECO_PATCH_SOURCE) \
-	    $(addprefix --kind ,$(ECO_PATCH_SPARE_OF)) --alternative sg13g2_buf_4=sg13g2_buf_2 --join-inputs --out $@
+	    $(addprefix --kind ,$(ECO_PATCH_SPARE_OF)) --alternative sg13g2_buf_4=sg13g2_buf_2 --join-inputs --long-net 200 --out $@
 
 # The committed patch must be the one mapped on this base
 $(ECO_PATCH_DIR)/check.pass: $(ECO_PATCH_MAPPED) $(ECO_PATCH_FILE)

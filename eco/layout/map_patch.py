@@ -140,6 +140,8 @@ def main():
                         help="loads kept free on a frozen net for inputs that a stand-in joins")
     parser.add_argument("--frozen-net-weight", type=float, default=1.0,
                         help="weight of a frozen net's length against a patch net's")
+    parser.add_argument("--long-net", type=float, default=0.0, help="um of half perimeter over which a net is buffered")
+    parser.add_argument("--buffer-reach", type=float, default=80.0, help="um from a long net's driver to its buffer")
     parser.add_argument("--join-inputs", action="store_true",
                         help="let a gate with two inputs joined stand in for a smaller kind")
     parser.add_argument("--out", required=True)
@@ -496,6 +498,49 @@ def main():
                         del holder[old[0]]
                     placed = trial
                     x, y = placed[name]
+
+    # Buffer each long net at its driver with a free spare buffer close by, longest first, since a weak spare
+    # gate or frozen flop driving a long wire is the slowest part of a mapped change
+    taken_spares = {spare[0] for spare in assignment.values()}
+    drivers = {}
+    for name, (master, pins) in patch.items():
+        for pin, net in pins.items():
+            if pin in output_pins(master):
+                drivers[net] = name
+    long_buffers = 0
+    if args.long_net > 0:
+        for net in sorted(members, key=lambda net: -net_length(net, placed)):
+            if net_length(net, placed) <= args.long_net:
+                break
+            driver = drivers.get(net)
+            if driver is not None and patch[driver][0].startswith("sg13g2_buf"):
+                continue
+            origin = placed[driver] if driver is not None else anchor.get(net)
+            if origin is None:
+                continue
+            near = [spare for kind in ("sg13g2_buf_4", "sg13g2_buf_2") for spare in spares[kind]
+                    if spare[0] not in taken_spares
+                    and abs(spare[1] - origin[0]) + abs(spare[2] - origin[1]) <= args.buffer_reach]
+            if not near:
+                continue
+            spare = min(near, key=lambda spare: (abs(spare[1] - origin[0]) + abs(spare[2] - origin[1]), spare[0]))
+            buffer = f"eco_long_{long_buffers}"
+            buffered = f"{net}_long"
+            long_buffers += 1
+            loads = [name for name in members[net] if name != driver]
+            patch[buffer] = (args.crossing_buffer, {"A": net, "X": buffered})
+            home[buffer] = home[driver] if driver is not None else home_of_port[net]
+            for name in loads:
+                for pin, patch_net in list(patch[name][1].items()):
+                    if patch_net == net and pin not in output_pins(patch[name][0]):
+                        patch[name][1][pin] = buffered
+                members[buffered].append(name)
+            members[net] = [name for name in members[net] if name not in loads] + [buffer]
+            members[buffered].append(buffer)
+            assignment[buffer] = spare
+            placed[buffer] = spare[1:3]
+            taken_spares.add(spare[0])
+    print(f"map_patch: {long_buffers} buffers on long nets at their drivers")
 
     # Estimate the wire of each net as its half perimeter
     wire = 0.0
