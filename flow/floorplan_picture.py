@@ -20,9 +20,10 @@ UNITS = [
     ("register file and port", 0x8a5532, r"u_(regfile|cfg_port)\."),
     ("sequencer", 0xdb5fb4, r"u_sequencer\."),
     ("BIST", 0x1aa3b8, r"u_mbist\."),
+    ("spare cells", 0x101010, r"spare_"),
     ("clock tree and other", 0xb4b4b4,
-     r"(clkbuf_|u_rst_sync_|u_cfg_clock_mux\.|scan_en_buf_|"
-     r"(rebuffer|fanout|hold|load_slew|max_cap|input|output|remap)\d+$|_\d+_$)"),
+     r"(clkbuf_|u_rst_sync_|u_cfg_clock_mux\.|scan_en_buf_|lane\d_memory_trunk|"
+     r"(rebuffer|fanout|hold|load_slew|max_cap|input|output|remap|memory_drive)\d+$|_\d+_$)"),
 ]
 
 # Pin groups. The clocks and resets come last, so that their marks are drawn over the register port's band.
