@@ -256,3 +256,107 @@ where its cause lay, or left with its figure. The runs are in runs/, record 09 (
      - Open: the channels were not changed. All such edges have free raw tracks, and detailed routing ends
        without violations.
      - Record 09, attempts A to C (26, 16 edges)
+
+Spare-cell and metal-only-change findings
+-----------------------------------------
+
+The plan for spare cells and a metal-only change was reviewed before the work, by reading, against the
+requirements and release 1.1 (E-1 to E-4). The other findings came from the review of release 1.1 (F) and
+from the base's and the change's own runs (B and M), records 11 and 12 in runs/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 30 30
+
+   * - ID
+     - Finding
+     - Fix
+     - Shown by
+   * - E-1
+     - Changing ``rtl/``, the model and the bench in place and pointing both grades' configurations at the
+       changed layout would leave nothing that signs off the base, whose netlist lacks ``BAND``.
+     - The base's RTL, scripts, model and bench stay frozen. The change is a patch set in ``eco/`` that make
+       applies to a copy, and each grade has a configuration of the changed layout (``spd_eco``,
+       ``spd_150_eco``) with its locked limits, a ``[frozen]`` table and goals of its own.
+     - The release run signs off all four configurations from a clean checkout
+   * - E-2
+     - A metal-only change can add no cell, so the flow's antenna repair (diodes, with fillers taken out and
+       put back) and hold repair would break the base layers.
+     - The spare groups hold diodes, buffers and delay cells. The change's stage calls no filler, placement,
+       antenna or timing repair, and fails if any cell differs from the base.
+     - ``frozen`` (base layers kept) and ``antenna`` on the changed layout
+   * - E-3
+     - A ``BAND`` word among the settings would move every later word of the locked case files.
+     - The ECO's cases carry ``BAND`` in a file of their own (``NAME.band.hex``), 128 where none is given.
+     - ``lock``, and ``make eco-model`` regenerating every locked case byte for byte
+   * - E-4
+     - A spare flop of the register port's group on the wrong clock and reset pair would split the scan
+       segment of the ``cfg_clk`` flops.
+     - Every spare flop takes ``clk`` and the core reset (design specification, Spare cells).
+     - ``crossings`` and the scan shift check, on the base and the changed layout
+   * - F-1
+     - The mutant draws of ``--seed 2`` and ``--seed 3`` miss their bars on the 1.1 RTL.
+     - Each survivor was run through all twelve runs with every output traced. None changes a port under the
+       inputs that the interface specification allows, and a bench check inside the block, which would
+       catch the power-only survivors, is refused by the sign-off command. They stay listed with reasons
+       (verification notes, section Mutants).
+     - ``signoff run ... --only mutants --seed 2`` and ``--seed 3`` on the base's RTL
+   * - F-2
+     - The hand-off's slow-corner hold on the delivered parasitics read up to 0.083 ns below sign-off's in
+       shift and capture.
+     - The cause was the timer: the router's timer takes an output delay's reference register pin at its
+       late clock arrival on hold paths, sign-off's OpenROAD at its early one. The hand-off's slack sessions
+       now run in OpenROAD.
+     - All 24 hand-off figures equal sign-off's on the base layout
+   * - F-3
+     - Record 10 said that the draws of seeds 2 and 3 were not run on the 1.1 RTL, though a later commit
+       ran them.
+     - Record 10 now says so.
+     - runs/, record 10
+   * - B-1
+     - The worst path of release 1.1 at 6.66 ns (+0.169 ns) ran from the BIST unit's enable copies through
+       the combined hold-off to all eight SRAM enables, through an inverter left by repair.
+     - Each lane registers the hold-off beside its memories, a cycle ahead, on the free-running clock.
+     - Assertion ``hold_next_leads_hold``; record 11, the path is gone from the worst list
+   * - B-2
+     - The repair on the routed layout locked every cell first, so it could size none and left -0.417 ns.
+     - The cells are locked only around the legalization.
+     - Record 11: -0.417 to -0.029 ns at sign-off
+   * - B-3
+     - An SRAM output pin takes only a small load, so its first buffer stays weak, and a capture register far
+       away missed setup behind it (``cross_word[1]``, -0.029 ns).
+     - A strong buffer follows each weak buffer behind an SRAM output that spans over 150 um.
+     - Record 11: +0.108 ns at sign-off
+   * - B-4
+     - The register port group's spare flops took the raw ``rst_n`` from a reset synchronizer's flop, and
+       ``crossings`` took them for synchronizer first stages.
+     - Spare flops take their reset from a core flop other than the synchronizers'.
+     - ``crossings`` passes on the base
+   * - B-5
+     - With the memory gates hung on it, lane 1's clock trunk drove nine loads, over the library's fanout
+       limit of eight.
+     - Where a trunk would pass the limit, a buffer takes over its memory gates.
+     - ``electrical``, 37 of 37 items on the base (record 11, run 6)
+   * - M-1
+     - The first mappings strayed: cells of one lane's test took spares of the other lane, and the test's
+       gates alternated between groups 300 um apart.
+     - Each patch cell gets a home (a lane, or the register file's side) from the ports it drives, takes
+       spares only from the groups nearest its home's ports, and nets into a lane get a buffer at the
+       register file. The coherence test holds three spare groups a lane, with more NAND2 gates.
+     - Record 12, attempts 1 to 4
+   * - M-2
+     - Masking the bin at the input of ``valid[6]`` put a gate on the coherence test's stall path, the
+       slowest in the lane.
+     - The mask takes the place of ``valid[5]`` at the one gate that feeds ``valid[6]`` alone, off that
+       path, and the band test is made a stage ahead from ``bin[4]``.
+     - Record 12
+   * - M-3
+     - ``latch_enable`` fed its eight patch multiplexers with its two frozen loads, over the fanout limit of
+       eight.
+     - A frozen net that would pass the limit feeds the patch through a buffer.
+     - ``electrical`` on the changed layout
+   * - M-4
+     - On the final base, lane 1's band test drew on spare groups 560 um apart, and frozen and spare X1
+       drivers on 100 to 160 fF left it 0.725 ns short of 6.66 ns.
+     - Each patch net over 200 um gets a free spare buffer within 80 um of its driver.
+     - Record 12, attempt 8: +0.080 ns in the change's own check; sign-off in record 13

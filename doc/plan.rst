@@ -574,7 +574,9 @@ Modes
 
 The kit allows no SRAM access in the cycle before or after A_BIST_EN changes. A_BIST_EN therefore comes
 from a second register stage of ``mbist_en``, and both the functional and the BIST memory enables are
-held low while any of three delayed copies of ``mbist_en`` differ. A rise of ``mbist_en`` aborts a
+held low while any of three delayed copies of ``mbist_en`` differ. Each lane registers that hold-off
+beside its memories, from ``mbist_en`` and the first two copies a cycle ahead, so the enables of the eight
+SRAMs see a local flop rather than one signal from the BIST unit in the east street. A rise of ``mbist_en`` aborts a
 running sweep, discards its records that are not yet in the record buffer, and sets
 ``STATUS.MBIST_ABORT``. While ``mbist_en`` is high a write to ``CTRL.START`` is ignored.
 
@@ -691,6 +693,66 @@ pins (VDD!, VDDARRAY!, VSS!), and TopMetal1 straps run north-south over the whol
 supply pins are its TopMetal1 straps. TopMetal2 belongs to the chip, which draws its straps across the
 block at a pitch of 100 um or finer. The static drop limit is 3% per rail.
 
+Spare cells
+-----------
+
+The layout holds spare cells, so that a late change can be made in the metal layers alone once the base
+layers are taped out. About 1% of the placed standard cells are spares, in groups of mixed kinds spread
+over every unit. Each group is placed among its unit's cells as global placement left them, and is then
+legalized with the rest. ``flow/spares.tcl`` holds the plan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Groups
+     - Placed by
+   * - each lane's engine
+     - 3 a lane
+     - k-means over the lane's cells
+   * - each lane's coherence test
+     - 3 a lane
+     - k-means over the unit's cells
+   * - each zoom unit
+     - 1 a unit
+     - centre of the unit's cells
+   * - input stage, record arbiter, BIST unit, register port
+     - 1 each
+     - centre of the unit's cells
+   * - register file, sequencer
+     - 1 each, larger
+     - centre of the unit's cells
+
+A plain group holds 33 cells: four reset flops (sg13g2_sdfrbpq_1), four inverters, six 2-input NAND
+gates, three each of 2-input NOR, AOI21 and OAI21, two each of XOR2 and MUX2, one XNOR2, a buffer of each
+of two strengths (sg13g2_buf_2, sg13g2_buf_4), a delay cell (sg13g2_dlygate4sd3_1) for hold fixes, and
+two antenna diodes (sg13g2_antennanp), since a change in the metal layers cannot add a diode. NAND2 is the
+most common gate of a mapped change, so a group holds more of it than of the others. The groups
+beside the register file and the sequencer also hold six more flops, 18 more multiplexers and four more
+strong buffers, since a late register takes a flop and a hold multiplexer a bit, its read takes another
+multiplexer, and settings cross the die to the lanes. The coherence test decides which bins leave, so a
+late change of the record rule lands there, and each lane's coherence unit has three groups of its own.
+The 22 groups hold 716 spares, about 1.2% of the placed cells, with 200 tie cells beside them.
+
+Every input of a spare is tied low through a tie cell of its group (sg13g2_tielo, at most eight inputs
+each, the library's fanout limit), and every output is open. Gates, ties and tie nets are kept from
+timing repair by dont_touch. The flops stay free so that the clock tree builder can take them as sinks.
+
+Spare flops are clocked, reset and scanned as follows:
+
+- Each spare flop takes the core clock ``clk`` from the clock tree, so a used spare is a balanced sink.
+- Each takes the reset net of the nearest core flop on ``clk`` other than the reset synchronizers' own
+  flops, which take the raw reset. That net carries the synchronized core reset, so ``clk`` and the core
+  reset always come as a pair. This holds in the register port's group too, where no spare flop
+  takes ``cfg_clk`` or ``cfg_rst_n``, so the ``cfg_clk`` segment of the scan chain stays whole.
+- The spare flops are scan flops with their scan enable and scan data tied low, and they are not on a
+  chain. A used spare flop therefore works in functional and capture modes but is not scan-tested; a
+  change that needs it tested can stitch it into the nearest chain in the metal layers.
+
+Eight spare flops break the second rule on the base: those of the input stage's group and of lane 0's
+first group, whose nearest flop has no reset, took its tied-off reset pin. A change that uses one of them
+must connect its reset to the core reset in the metal layers.
+
 Speed grades
 ------------
 
@@ -763,3 +825,52 @@ The 150 MHz grade changed the RTL once more, in the accumulate unit, the transfo
 coherence test and the complex multiplier (section Speed grades), each for a path of the 133 MHz release's
 sign-off report. Both grades are built from that RTL. The function at the ports is unchanged apart from two
 more cycles of latency per frame, which the bench's limits allow.
+
+Band mask (ECO)
+---------------
+
+The band mask drops the records of bins far from the zoom centre, under the register ``BAND`` (interface
+specification, section Band mask). It came after the RTL freeze and is made as an ECO. The frozen RTL stays
+as it is, the change is a patch set that the build applies to a copy of the frozen sources, and the layout
+change connects spare cells of the frozen layout (section Spare cells) in the metal layers only, so no base
+layer changes.
+
+The logic sits in three places:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Logic
+   * - Register file
+     - ``band_write``, the decoded write strobe of address 0x0A, registered like the other strobes, and
+       ``band``, eight flops that reset to 128 and load ``command_wdata[7:0]`` in the cycle after the strobe,
+       the cycle in which the other settings load. The read multiplexer returns ``band`` at 0x0A.
+   * - Sequencer
+     - ``set_band``, eight flops that reset to 128 and load ``band`` while ``latch_enable`` is high, at the
+       edge at which the gated step settings load
+   * - Coherence test, in each lane
+     - ``band_pass``, one flop on the free-running clock that holds whether the bin in stage 5 lies within
+       ``set_band``: its distance (``bin[7] ? -bin : bin`` in 8 bits, so bin 128 gives 128) is compared a
+       stage ahead, from ``bin[4]``. A bin outside the band enters stage 6 with its valid bit cleared.
+
+A bin cleared at stage 6 never raises ``pass``, so it gives no record and never stalls the pass on a full
+output slot. Its issue and its bank reads still take place, so a pass never takes longer than before, and it
+is shorter where a dropped bin would have waited for the output slot. The lane takes ``set_band`` straight
+from the sequencer, with no step copy of its own, because ``set_band`` changes only when a step's settings
+are latched, and no coherence pass runs then.
+
+``band_pass`` runs on the free-running clock because it is built from a spare flop, which the clock tree
+reaches ungated. The engine clock runs in every cycle of a coherence pass, so ``bin[4]`` and the test
+advance together; the assertion ``band_pass_follows_bin`` checks in every bench run that ``band_pass`` is
+the test of the bin in stage 5. The mask replaces ``valid[5]`` only at the gate that feeds ``valid[6]``
+alone, since the stall that also clears ``valid[6]`` is the slowest path of the lane.
+
+Every flop of the change is a plain flop with a load enable, and none has a clock gate. Spare flops and
+gates can then be wired in the metal layers, whereas a clock gate would need a new branch of the clock tree.
+Synthesis uses only the kit's flop without a set pin, so it builds bit 7 of ``band`` and of ``set_band``,
+which reset to 1, as a flop that resets to 0 and holds the complement. With the base's synthesis, the
+patched copy gives 49,980 cells and 7,138 registers, against 49,795 cells and 7,119 registers from the
+frozen RTL: 19 flops and 166 other cells, which the layout builds from 171 spares, buffers among them (record 12). The
+assertion ``band_masks_bin`` in
+``spd_coherence`` checks in every bench run that no bin outside the band reaches stage 6.

@@ -68,35 +68,91 @@ more than before, from the accumulate unit's extra write stage and the later ann
 bin. ``make mutant-replay`` passed with all 13 patches. CI runs the grade's lock, design and bench checks
 (``make signoff-function-150``).
 
-The other two draws were run on the RTL of release 1.1 (commit ``bfe2a52``) with ``signoff run
-signoff/spd.toml --only mutants --seed N -j 7``. Neither passes its bars, and neither counts for sign-off,
-which takes the default draw.
+The other two draws do not count for sign-off, which takes the default draw, and neither passes its bars.
+They were run on the RTL of release 1.1 (commit ``bfe2a52``) with ``signoff run signoff/spd.toml --only
+mutants --seed N -j 7``, and again on the present RTL, in which each lane registers the memory hold-off
+beside its SRAMs, with this command::
+
+    signoff run signoff/spd_150.toml --only mutants --seed N -j 4 --out DIR
 
 .. list-table::
    :header-rows: 1
 
    * - Draw
-     - All modules
-     - Control logic
-     - On the RTL of ``2fdda47``
+     - RTL of ``2fdda47``
+     - Release 1.1
+     - Present RTL
    * - ``--seed 2``
-     - 27 of 30
-     - 13 of 20 (bar 14)
      - 27 of 30, 13 of 20
+     - 27 of 30, 13 of 20 (bar 14)
+     - 27 of 30 (one set aside), 13 of 20 (bar 14)
    * - ``--seed 3``
-     - 25 of 30 (bar 26)
-     - 15 of 20
      - 26 of 30, 16 of 20
+     - 25 of 30 (bar 26), 15 of 20
+     - 25 of 30 (bar 26), 15 of 20
 
-Two survivors of ``--seed 3`` lie in the code that the 150 MHz grade changed, and both are listed misses.
-Bit 30 of the registered magnitude sum (``u_accum.mag_din[30]`` stuck at 0) is set only by a magnitude sum
-of at least ``2**30``, which no bench run reaches in its frame counts; only the 4,096-frame simulation
-comes near it. The load condition of the transform's product register held at 1 (``rtl/spd_fft.sv:317``)
-changes nothing that is read: in the product pass the register then takes in slots 0 and 1 the same product
-that it held from slot 3, and outside that pass the accumulate unit does not read it. The sign-off command's
-proof did not decide it within its time, so it stays a survivor. The bench is locked for the 150 MHz grade,
-so no test was added for either, and the other survivors of both draws are of the kinds listed under
-Mutants.
+Each figure gives the mutants caught over all modules and then in control logic. The default draw, run the
+same way without ``--seed``, still passes on the present RTL with 28 of 30 and 16 of 20. The registered
+hold-off moved no mutant of either draw, so the survivors are those of release 1.1. Each of the twenty was run
+in all twelve runs with every output traced in every cycle, and the trace was compared with that of the
+unmutated copy. Fifteen give the same trace. Four change only the cycle in which a record leaves, which the
+interface specification leaves free. Seed 2 number 5 changes only ``mbist_rdata`` while ``mbist_rvalid`` is
+low after a core reset in mid-transform, a value that the interface specification does not define. Every gate
+is open in reset, so the lanes' capture registers then pass through the BIST read path. No test at the ports
+can catch any of them, and all twenty stay listed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivors (draw and number)
+     - Change
+     - Why no test at the ports shows it
+   * - seed 2 2 and 92 (``rtl/spd_zoom.sv:99``), seed 2 91 and seed 3 29 (``rtl/spd_lane.sv:149``), seed 3
+       5, 28 and 108 (``rtl/spd_lane.sv:139``), seed 2 93 and 108 (``rtl/spd_clock_gate.sv:14``), seed 2 98
+       (``rtl/spd_regfile.sv:264``)
+     - a zoom or lane gate held open, an SRAM gate open outside reset or closed in reset, the dropped-frame
+       counter's gate open without a drop
+     - power only, as under Mutants. Seed 3 28 also delays the start of the transform, and with it every
+       record, by one cycle.
+   * - seed 2 103 (``rtl/spd_cmul.sv:39``)
+     - the lane multiplier's load stuck at 1 for ``b_im_q``
+     - power only, as under Mutants
+   * - seed 2 5 (``rtl/spd_fft.sv:240``)
+     - the FFT's read of the drain period kept on
+     - the extra reads change no memory word, and reach a port only through ``mbist_rdata`` in a core reset
+   * - seed 2 19 and 94 (``rtl/spd_coherence.sv:75``), seed 3 99 (``rtl/spd_coherence.sv:100``)
+     - the coherence test's issue and wait conditions
+     - only the cycle in which a record leaves changes
+   * - seed 3 6 (``rtl/spd_accum.sv:172``)
+     - bit 30 of the registered magnitude sum (``u_accum.mag_din[30]``) stuck at 0
+     - set only by a magnitude sum of at least ``2**30``. With each product part at most about ``2**18``, that
+       takes 2,731 frames (22 million cycles at R = 8), far beyond a run's time. Only the 4,096-frame
+       simulation comes near it.
+   * - seed 3 10 (``rtl/spd_sram.sv:30``)
+     - the read enable of ``u_frame_pong`` held high on writes
+     - the memory keeps its contents, and the capture register is clocked only after a read, so the word at
+       the output after a write is never used
+   * - seed 3 92 (``rtl/spd_lane.sv:198``)
+     - the lane's threshold latch loads in every lane clock cycle but the start
+     - the sequencer changes the step's settings only after every lane is done, so the latch reloads the same
+       value
+   * - seed 3 97 (``rtl/spd_fft.sv:207``)
+     - bit 0 of the slot counter's value after an abort
+     - the engine is idle after an abort, and the next start clears the counter before it is used
+   * - seed 3 98 (``rtl/spd_fft.sv:317``)
+     - the load condition of the transform's product register held at 1
+     - in the product pass the register then takes in slots 0 and 1 the same product that it held from slot 3,
+       and outside that pass the accumulate unit does not read it
+
+The power-only survivors can be seen only inside the block. The design specification (Clock gating) says
+that with no valid input only the synchronizers, the sequencer's wait state and the clock tree up to the
+gates toggle. A watch bound to the kit's clock gate cell, which counted the gated edges of ``clk`` in the
+idle windows of the ``idle`` run, passed every run on the unmutated RTL. On the draws' own mutated copies it
+caught seed 2 numbers 2, 91, 92 and 98 and seed 3 numbers 5, 28, 29 and 108, which would lift both draws to
+28 of 30 and 16 of 20. The sign-off command's design check refuses such a bench, however (item
+``bench/inside``), and it refuses a hierarchical reference into ``dut`` in the same way. The bench therefore
+holds no watch. The RTL's assertions catch every power-only survivor in ``make mutant-replay``, which passes
+with all 13 patches on the present RTL.
 
 The assertion ``read_apart_from_write`` was seen to fail: a copy of the RTL with the transform's old
 announcement (slots 1 and 2) fails the ``one_lane`` run in the simulator on that assertion, and the bench
@@ -185,7 +241,8 @@ survivor, ``make mutant-replay`` applies the same change to a copy of the RTL an
        the output after a write is never used
 
 The draw of ``--seed 2`` stays below the control bar, because six of its seven control survivors change only
-power, and the sign-off command cannot see the assertions that catch them.
+power. The sign-off command sees neither the assertions that catch them nor a bench that looks inside the
+block.
 
 The checks added for the survivors of the first draws now catch the test-mode clock mux select, the reset of
 ``spur_tlast``, the BIST hold on reads, the reset of the register port's copy of the core reset, the clock
@@ -300,3 +357,106 @@ The project's own checks
        runs in the simulator with its assertion, and the unpatched RTL passes them
      - a patch that holds the BIST bus gate open, which no assertion watches (the patched copy passes), and a
        patch that no longer applies
+
+Band mask ECO
+-------------
+
+The band mask (design specification, section Band mask (ECO)) is verified on a copy of the frozen sources
+with the ECO's patches applied, which ``make eco-sources`` writes to ``build/spd_eco/src``. The patches
+change the RTL, the reference model, the case generator and the bench, and the ECO's own cases are added
+beside the locked ones. The locked cases and the frozen bench stay as they are.
+
+Each ECO case holds its band limit in a file of its own, ``NAME.band.hex``, with one word for each step, so
+that the settings file keeps its layout. A case without one runs with 128, which passes every bin as the
+base does. Every case has two lanes at R = 8 and one frame, with the open coherence settings (``FRACTION``,
+``THRESHOLD`` and ``FLOOR`` at 0) and an input in which every bin of both lanes passes without the band, so
+each edge of the band has passing bins on both sides.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - ``BAND``
+     - Records
+   * - ``band_0``
+     - 0
+     - 2, bin 0 of each lane
+   * - ``band_90``
+     - 90
+     - 362, bins 0 to 90 and 166 to 255
+   * - ``band_127``
+     - 127
+     - 510, every bin but 128
+   * - ``band_128``
+     - 128
+     - 512
+   * - ``band_255``
+     - 255
+     - 512
+   * - ``band_step``
+     - 255 in step 0, 6 from step 1 on
+     - 512 in step 0 and 26 in step 1, four offsets
+
+The bench reads the band file with each case, writes ``BAND`` before the sweep and reads it back. The
+``regs`` run reads 128 at 0x0A after reset with every other address, writes it with ones and with patterns
+(bits 7:0 stored, bits 31:8 read zero), and checks that writes of ones to the eight addresses one bit away
+from 0x0A leave it alone. It then runs the band cases: the five single-step cases from one reset with random
+backpressure on the records, then ``band_step``, in which ``BAND`` is written 1,200 cycles into step 0, while
+the lanes still collect that step's frame, and again during the last step, where the write must change
+nothing. It ends with a core reset, after which ``BAND`` must read 128. In the ECO's coherence test, the
+assertion ``band_masks_bin`` holds that no bin outside the band reaches stage 6, and
+``band_pass_follows_bin`` that the test made a stage ahead is that of the bin in stage 5.
+
+The band cases run inside ``regs``, since the bench may hold twelve runs and the ECO's design files
+(``eco/design_eco.json`` at 7.52 ns and ``eco/design_eco_150.json`` at 6.66 ns) keep all twelve of the
+base's runs. Each run there names the copy's cases with ``+cases=build/spd_eco/src/tests/cases``.
+
+The commands below were run on the patch set while it was written, with the band cases in a run of their
+own; the release runs (runs/, record 13) give the figures of the final patch set.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Result
+   * - ``make eco-model``
+     - 144 model self-checks passed; the copy holds the 39 locked case files unchanged, and the patched
+       generator gives every locked case byte for byte and the 24 files of the ECO's cases exactly
+   * - ``make eco-bench``
+     - the band cases and ``regs`` in the simulator at 6.66 and 7.52 ns, from the copy: BENCH PASS each
+   * - ``make eco-bench-selftest``
+     - the same runs of the patched bench on the frozen RTL: all fail, on the readback of 0x0A and on the
+       records of ``band_0``, ``band_90``, ``band_127`` and ``band_step``
+   * - ``signoff run signoff/spd_150_eco.toml --only lock,design,bench,coverage -j 4``
+     - lock, design, bench (16 of 16 items) and coverage passed, 100% of lines and branches
+   * - ``make four-state FILE_LIST=build/spd_eco/files.f CHECKS_DIR=build/spd_eco/checks``
+     - the copy's RTL from power-up: no control output unknown after both resets
+   * - ``signoff run signoff/spd_150_eco.toml --only mutants -j 4``
+     - the default draw passed, 28 of 30 and 16 of 20 in control logic; the one mutant drawn in the ECO's
+       logic (the decode of 0x0A in ``band_write`` stuck at 1) was caught
+
+Three other bad inputs were seen to fail. A copy of the ECO's RTL whose ``set_band`` follows ``BAND`` in
+every cycle, as if the write took effect at once, fails only ``band_step``, whose step 0 then gives 13
+records a lane. A copy without the mask at stage 6 fails ``band`` on ``band_masks_bin``. A patch whose
+first hunk no longer matches the frozen file stops ``make eco-sources`` with its name and a .rej file in the
+copy.
+
+Changing the ECO
+~~~~~~~~~~~~~~~~
+
+To change the ECO, edit the copy and run ``make eco-refresh``. It writes one patch for each changed file
+into ``eco/patches/`` and takes the copy's new case files into ``eco/files/tests/cases/``. The copy's
+generator, ``python3 build/spd_eco/src/model/gen_cases.py``, writes every case into the copy's own
+``tests/cases/``. The patches must apply without fuzz, so a change of the frozen bench under one of their
+hunks stops ``make eco-sources`` with the patch's name. The copy then holds every patch that applied and
+a .rej file for each hunk that did not. Merge those hunks by hand, delete the .rej files and run
+``make eco-refresh``. The bench patch keeps to seven hunks for this reason: the band tasks stand in one
+block, and the rest are a few lines each at the case loader, the register map, the register test and the
+run list.
+
+What was not run
+~~~~~~~~~~~~~~~~
+
+Gate-level simulation, the mutant draws of other seeds, ``make mutant-replay`` and the long average were
+not run on the ECO. The checks that need the ECO's layout (``rtl``, ``equiv`` and the layout checks) wait
+for the layout change.

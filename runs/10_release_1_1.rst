@@ -129,6 +129,7 @@ The kit's extra DRC rules were not run in these release runs (see above). The si
 check passed in both runs with the note that it is not a full proof: 604 of 23,783 compare points, the
 lanes' ``addr_q`` registers among them, rest on 20,000 random cycles. The equivalence check
 (``make equivalence``, in CI) proves the scan-stitched netlist of placement equal to the RTL as a whole, but
-was not run on the routed netlist. The mutant draws of ``--seed 2``
-and ``--seed 3`` were not run on the 1.1 RTL. The cause of the slow-corner hold difference between the
-delivered parasitics and sign-off was not looked for.
+was not run on the routed netlist. The mutant draws of ``--seed 2`` and ``--seed 3`` were not part of
+these release runs; they were run on the 1.1 RTL after the release, in commit ``ac839d6`` (verification
+notes, section The 150 MHz grade). The cause of the slow-corner hold difference between the delivered
+parasitics and sign-off was not looked for here; record 11 gives it.
