@@ -31,3 +31,35 @@ spd_150,setup_slack_ns,0.076066
 spd_150,synth_cells,49787
 spd_150,timed_endpoints,67084
 spd_150,wire_length_um,4.24832e+06
+spd_150_eco,bench_frame_cycles,4898
+spd_150_eco,bench_window_from_ns,7154.1
+spd_150_eco,bench_window_to_ns,225374
+spd_150_eco,cell_area_um2,949249
+spd_150_eco,core_area_um2,2.9635e+06
+spd_150_eco,die_area_um2,3.04078e+06
+spd_150_eco,excepted_endpoints,348
+spd_150_eco,exceptions,24
+spd_150_eco,hold_slack_ns,0.054686
+spd_150_eco,max_delays_ns,6.66
+spd_150_eco,period_ns,6.66
+spd_150_eco,power_mw,47.1412
+spd_150_eco,setup_slack_ns,0.075211
+spd_150_eco,synth_cells,49972
+spd_150_eco,timed_endpoints,67160
+spd_150_eco,wire_length_um,4.28882e+06
+spd_eco,bench_frame_cycles,4898
+spd_eco,bench_window_from_ns,7714.1
+spd_eco,bench_window_to_ns,254108
+spd_eco,cell_area_um2,949249
+spd_eco,core_area_um2,2.9635e+06
+spd_eco,die_area_um2,3.04078e+06
+spd_eco,excepted_endpoints,348
+spd_eco,exceptions,24
+spd_eco,hold_slack_ns,0.054686
+spd_eco,max_delays_ns,7.52
+spd_eco,period_ns,7.52
+spd_eco,power_mw,41.8207
+spd_eco,setup_slack_ns,0.935211
+spd_eco,synth_cells,49972
+spd_eco,timed_endpoints,67160
+spd_eco,wire_length_um,4.28882e+06
