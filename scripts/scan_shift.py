@@ -15,6 +15,7 @@ CHAINS = 8
 SRAM = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 PASS_THROUGH = re.compile(r"^sg13g2_(buf|inv|dlygate4sd[123])_\d+$")
 SCAN_FLOP = re.compile(r"^sg13g2_sdf")
+SPARE_PREFIX = "spare_"
 # Pattern bits that must arrive behind the chain's length
 TAIL_BITS = 96
 
@@ -129,7 +130,14 @@ def trace_chains(instances, aliases, outputs):
                 problems.append(f"chain {chain}: {inst} drives nothing")
             chains.append((order, wanted[0][2] if wanted and not flops else inverted))
             break
-    missing = [inst for inst, (master, _) in instances.items() if SCAN_FLOP.match(master) and inst not in on_chain]
+    # Spare flops stay off the chains with their scan pins tied low, as the spare plan has them, until a
+    # change stitches one in
+    spares = [inst for inst, (master, _) in instances.items()
+              if SCAN_FLOP.match(master) and inst not in on_chain and inst.startswith(SPARE_PREFIX)]
+    missing = [inst for inst, (master, _) in instances.items()
+               if SCAN_FLOP.match(master) and inst not in on_chain and not inst.startswith(SPARE_PREFIX)]
+    if spares:
+        say(f"{len(spares)} spare flops are off the chains, as the spare plan has them")
     if missing:
         problems.append(f"{len(missing)} scan flops are on no chain, for example {missing[0]}")
     return chains, problems
