@@ -337,6 +337,11 @@ from the base's and the change's own runs (B and M), records 11 and 12 in runs/.
        limit of eight.
      - Where a trunk would pass the limit, a buffer takes over its memory gates.
      - ``electrical``, 37 of 37 items on the base (record 11, run 6)
+   * - B-6
+     - The project's scan shift check counted the 92 spare flops, which stay off the chains, as scan flops
+       that no chain reaches, and failed every layout with spares.
+     - The check reports spare flops apart and still fails on any other flop off the chains.
+     - ``make scan-shift`` on the base and the changed layout; ``make scan-shift-selftest``
    * - M-1
      - The first mappings strayed: cells of one lane's test took spares of the other lane, and the test's
        gates alternated between groups 300 um apart.

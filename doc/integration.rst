@@ -12,6 +12,13 @@ specification, section Speed grades). The layout is built for the 150 MHz grade,
 that grade, with ``clk`` at 6.66 ns. A chip that runs the block at 133 MHz uses the same views with ``clk``
 at 7.52 ns.
 
+Release 1.2 delivers the changed layout of the band mask ECO, which adds the register ``BAND`` on the
+base's spare cells in the metal layers only (interface specification, section Band mask). Its outline,
+pins, cells and places are those of the base. ``make eco-handoff`` collects its delivery into
+``build/spd_eco/handoff/`` with the rules below, from the changed layout and its 150 MHz sign-off report
+(``signoff/spd_150_eco.toml``); ``make handoff`` still collects the base's. Release 1.2's own hand-off
+figures are in runs/, record 13.
+
 Every figure below comes from the sign-off and hand-off runs of release 1.1 (runs/, record 10), made on the
 layout built for the 150 MHz grade at commit ``bfe2a52``, unless a row says otherwise. The sign-off
 run judged that layout with the 150 MHz grade's configuration (``signoff/spd_150.toml``) and ended with
@@ -170,7 +177,13 @@ total capacitance, the total resistance and the capacitance of the median net ea
 included) and one corner's libraries. Setup at every corner and hold at the typical and fast corners agree
 with the sign-off figures within 0.002 ns. Hold at the slow corner reads lower on the delivered files than
 sign-off's figure, by 0.055 ns in ``func`` and ``mbist`` and by 0.083 ns in ``shift`` and ``capture``. Both
-lie within the hand-off's bar, and the binding hold corner is the fast one, where the two agree. ``mbist``
+lie within the hand-off's bar, and the binding hold corner is the fast one, where the two agree. The cause
+was the timer of those sessions, not the files: the constraints count every output delay from a register
+clock pin inside the block, and the router's timer took that pin's late arrival less reconvergence
+pessimism on hold paths, where sign-off's OpenROAD takes its early arrival (``cfg_rdata[9]`` in ``shift``:
+0.250 against 0.392 ns). From release 1.2 the hand-off times in OpenROAD, and all 24 figures equal
+sign-off's. A chip-level timer that takes the late arrival reads output hold and setup about 0.14 ns lower
+at the slow corner. ``mbist``
 equals ``func`` and ``capture`` equals ``shift`` in every figure.
 
 .. list-table::
@@ -550,8 +563,6 @@ Not verified yet
 * The delivered parasitics were compared with the sign-off command's extraction of the typical corner
   only, in total and on the median net. The slow and fast files differ from it in the capacitance unit
   alone, as the sign-off command's own corner files do.
-* The cause of the lower slow-corner hold slack on the delivered files, up to 0.083 ns below sign-off's
-  figure, was not looked for.
 * The hand-off's slack and model comparisons were made at the 150 MHz grade's period only.
 * Path exceptions with ``-through`` or ``-to`` are missing from the models, as described under Timing
   models. No other exception was looked for in the models.

@@ -437,9 +437,21 @@ own; the release runs (runs/, record 13) give the figures of the final patch set
 
 Three other bad inputs were seen to fail. A copy of the ECO's RTL whose ``set_band`` follows ``BAND`` in
 every cycle, as if the write took effect at once, fails only ``band_step``, whose step 0 then gives 13
-records a lane. A copy without the mask at stage 6 fails ``band`` on ``band_masks_bin``. A patch whose
+records a lane. A copy without the mask at stage 6 fails the band cases on ``band_masks_bin``. A patch whose
 first hunk no longer matches the frozen file stops ``make eco-sources`` with its name and a .rej file in the
 copy.
+
+The release runs of release 1.2 (runs/, record 13) ran the ECO configurations' whole sign-off on the
+changed layout: the bench, coverage and the default mutant draw on the patched copy, ``equiv`` and ``rtl``
+against the patched copy's netlist and RTL, gate-level simulation of the changed layout's netlist, and
+``frozen``. The project's own checks of the changed layout (``make eco-signoff-150``, ``make
+eco-signoff-133``) are the base's power, drop, scan shift, four-state reset, TopMetal2, clock-tree and cell
+checks, run on the changed layout with the patched copy's RTL and bench. The checks of a check against a
+bad input ran on the base, whose scripts are the same.
+
+The scan shift check counts the spare flops apart: they are scan flops with their scan pins tied low and
+stay off the chains (design specification, Spare cells). The ECO's 19 flops are spare flops, so the
+chains, and with them the scan test, do not reach them.
 
 Changing the ECO
 ~~~~~~~~~~~~~~~~
@@ -450,13 +462,13 @@ generator, ``python3 build/spd_eco/src/model/gen_cases.py``, writes every case i
 ``tests/cases/``. The patches must apply without fuzz, so a change of the frozen bench under one of their
 hunks stops ``make eco-sources`` with the patch's name. The copy then holds every patch that applied and
 a .rej file for each hunk that did not. Merge those hunks by hand, delete the .rej files and run
-``make eco-refresh``. The bench patch keeps to seven hunks for this reason: the band tasks stand in one
+``make eco-refresh``. The bench patch keeps to nine hunks for this reason: the band tasks stand in one
 block, and the rest are a few lines each at the case loader, the register map, the register test and the
 run list.
 
 What was not run
 ~~~~~~~~~~~~~~~~
 
-Gate-level simulation, the mutant draws of other seeds, ``make mutant-replay`` and the long average were
-not run on the ECO. The checks that need the ECO's layout (``rtl``, ``equiv`` and the layout checks) wait
-for the layout change.
+The mutant draws of other seeds, ``make mutant-replay`` and the long average were not run on the ECO's
+RTL. Gate-level simulation, ``rtl``, ``equiv`` and the layout checks ran on the changed layout in the
+release runs (runs/, record 13).
