@@ -140,8 +140,40 @@ orientation and status. ``make eco-check`` at 6.66 ns:
    eco_check: patch fast hold: worst 0.220 ns
    eco_check: 0 slew, load or fanout violations at the change's cells
 
-The ``frozen`` figures, sign-off's timing of the changed layout at both grades and the rest of its checks
-are in the release runs, record 13.
+Sign-off's ``--record`` runs of the changed layout in the work tree (commit ``83867c2``, checks bench, size,
+placement, exceptions, slack, power, routing, constrained, electrical, frozen, goals, equiv, structure,
+crossings and antenna) passed every check they ran, at both grades:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 150 MHz grade (``spd_150_eco``)
+     - 133 MHz grade (``spd_eco``)
+   * - ``frozen``: cells added, removed, resized, moved
+     - 0, 0, 0, 0
+     - 0, 0, 0, 0
+   * - ``frozen``: nets rerouted
+     - 327
+     - 327
+   * - Worst setup through the change (lane 1's band test, ``bin[4][1]`` to its spare flop)
+     - +0.082 ns
+     - +0.942 ns
+   * - Worst setup of the layout
+     - +0.075 ns
+     - +0.935 ns
+   * - Worst hold
+     - +0.055 ns
+     - +0.055 ns
+   * - Workload power
+     - 47.14 mW
+     - 41.82 mW
+   * - Synthesized cells of the patched copy
+     - 49,972
+     - 49,972
+
+The release runs, record 13, give the rest of the changed layout's checks (rtl, gatesim, DRC, LVS, the
+drop and the own checks) from a clean checkout.
 
 Not checked here
 ----------------

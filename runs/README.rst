@@ -143,3 +143,30 @@ record says otherwise, with ``clk`` at 7.52 ns up to record 08 and at 6.66 ns fr
      - 16 edges over derated capacity, 0 over raw
      - 0
      - 936,352
+   * - 11_spare_base
+     - b3d0027
+     - GDS, sign-off record runs
+     - +0.076 (150 MHz), +0.936 (133 MHz)
+     - 0
+     - +0.055
+     - not recorded
+     - 0
+     - 949,250
+   * - 12_band_eco
+     - 83867c2
+     - metal-only ECO, sign-off record runs
+     - +0.075 (150 MHz), +0.935 (133 MHz); change's own paths +0.080
+     - 0
+     - +0.055
+     - not recorded
+     - 0
+     - 949,250 (no cell added)
+   * - 13_release_1_2
+     - 34ca71a, 76f8dd1
+     - SIGNOFF PASS (release), base and changed layout, both grades
+     - +0.076 / +0.075 (150 MHz), +0.936 / +0.935 (133 MHz)
+     - 0
+     - +0.055
+     - not recorded
+     - 0
+     - 949,250
