@@ -32,7 +32,7 @@ RTL_FILES := $(shell grep -v -e '^[[:space:]]*$$' -e '^[[:space:]]*\#' $(FILE_LI
 include tools/tools.mk
 include model/model.mk
 
-.PHONY: all synth equivalence ci-flow place clean ci signoff-function signoff-function-150 signoff-function-eco signoff-early FORCE
+.PHONY: all synth equivalence ci-flow place clean ci signoff-function signoff-function-150 signoff-early FORCE
 all: synth
 
 # Content stamps: $(call stamp,SETTINGS,FILES) rewrites the target only when the digest of the settings and
@@ -107,10 +107,6 @@ signoff-function:
 signoff-function-150:
 	$(SIGNOFF) run signoff/spd_150.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci-function-150
 
-# The ECO's patched copy: its configuration against the locked limits and its bench at 6.66 ns
-signoff-function-eco: eco-sources
-	$(SIGNOFF) run signoff/spd_150_eco.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci-function-eco
-
 signoff-early: place
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(SIGNOFF_OUT)/ci-early
 
@@ -122,5 +118,4 @@ ci:
 -include flow/backend.mk
 -include flow/views.mk
 -include tests/long_sim.mk
--include eco/eco.mk
 -include flow/eco_layout.mk

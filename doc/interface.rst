@@ -283,8 +283,8 @@ Addresses are word addresses on ``cfg_addr``. An address not listed reads as zer
      - ``BAND``
      - RW
      - 128
-     - ECO layout only. Bits [7:0]: the largest distance from the zoom centre at which a bin gives a record
-       (section Band mask). The base layout has no such register and reads zero here.
+     - bits [7:0]: the largest distance from the zoom centre at which a bin gives a record (section Band
+       mask)
    * - 0x10 to 0x1F
      - ``OFFSET0`` to ``OFFSET15``
      - RW
@@ -300,18 +300,16 @@ add two.
 Band mask
 ~~~~~~~~~
 
-``BAND`` is a register of the ECO layout, which adds it to the base layout without any other change at the
-ports. The distance of bin ``k`` from the zoom centre is ``k`` for bins 0 to 128 and ``256 - k`` for bins
+The distance of bin ``k`` from the zoom centre is ``k`` for bins 0 to 128 and ``256 - k`` for bins
 129 to 255, so bin 128 lies 128 bins away. A bin that passes the coherence test gives a spur record only
-if its distance is at most ``BAND``. Every value from 128 up passes every bin, as the base layout does, and
-with 0 only bin 0 can give a record. The record format, the order of the records that remain and ``STATUS`` are unchanged.
+if its distance is at most ``BAND``. Every value from 128 up passes every bin, and with 0 only bin 0 can
+give a record. The record format, the order of the records that remain and ``STATUS`` are unchanged.
 
 Like the other settings, ``BAND`` is latched at the start of each step. A write during a step is stored at
 once and reads back at once, but the lanes use it from the next step on. A core reset sets it to 128.
 
-In the base layout, address 0x0A is an unlisted address. It reads as zero, ignores writes, and every bin
-can give a record. You can therefore tell the two layouts apart by writing a non-zero value to 0x0A and
-reading it back.
+Release 1.2 has ``BAND`` only in its changed layout (the ECO), and in its base layout 0x0A is an unlisted
+address that reads as zero. From release 1.3 every layout has it.
 
 Outcome of requests that meet
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -1,11 +1,17 @@
 # Metal-only ECO of spd on the spare cells of the base layout
 
+# A change names its logic at the base's register boundary, its top module, the boundary's nets and the
+# committed mapping, for example
+#   make eco-gds ECO_PATCH_SOURCE=eco/layout/fix.sv ECO_PATCH_TOP=fix ECO_BOUNDARY=eco/layout/boundary.txt \
+#       ECO_PATCH_FILE=eco/layout/fix.tcl
 ECO_BUILD ?= build/spd_eco
 ECO_PATCH_DIR := $(ECO_BUILD)/patch
-ECO_PATCH_SOURCE := eco/layout/band_patch.sv
-ECO_PATCH_FILE := eco/layout/band_patch.tcl
-ECO_PATCH_NETLIST := $(ECO_PATCH_DIR)/band_patch.v
-ECO_PATCH_MAPPED := $(ECO_PATCH_DIR)/band_patch.tcl
+ECO_PATCH_SOURCE ?=
+ECO_PATCH_TOP ?=
+ECO_BOUNDARY ?=
+ECO_PATCH_FILE ?=
+ECO_PATCH_NETLIST := $(ECO_PATCH_DIR)/$(ECO_PATCH_TOP).v
+ECO_PATCH_MAPPED := $(ECO_PATCH_DIR)/$(ECO_PATCH_TOP).tcl
 STAGE_METAL_ECO := $(ECO_BUILD)/11_metal_eco
 STAGE_ECO_CHECK := $(ECO_BUILD)/12_eco_check
 STAGE_ECO_FINAL := $(ECO_BUILD)/final
@@ -15,23 +21,28 @@ ECO_PATCH_KINDS := sg13g2_dfrbpq_1 sg13g2_inv_1 sg13g2_nand2_1 sg13g2_nor2_1 sg1
     sg13g2_xor2_1 sg13g2_xnor2_1 sg13g2_mux2_1 sg13g2_buf_2 sg13g2_buf_4
 ECO_PATCH_SPARE_OF := sg13g2_dfrbpq_1=sg13g2_sdfrbpq_1
 
-.PHONY: eco-patch eco-patch-update eco-layout eco-gds eco-check
+.PHONY: eco-patch eco-patch-update eco-layout eco-gds eco-check eco-patch-named
 
-eco-patch: $(ECO_PATCH_DIR)/check.pass
-eco-layout: $(STAGE_ECO_FINAL)/spd.odb
-eco-gds: $(STAGE_ECO_FINAL)/spd.gds
+# Refuse to start without a change
+eco-patch-named:
+	@test -n "$(ECO_PATCH_SOURCE)" -a -n "$(ECO_PATCH_TOP)" -a -n "$(ECO_BOUNDARY)" -a -n "$(ECO_PATCH_FILE)" \
+	    || { echo "eco: give ECO_PATCH_SOURCE, ECO_PATCH_TOP, ECO_BOUNDARY and ECO_PATCH_FILE"; exit 1; }
+
+eco-patch: eco-patch-named $(ECO_PATCH_DIR)/check.pass
+eco-layout: eco-patch-named $(STAGE_ECO_FINAL)/spd.odb
+eco-gds: eco-patch-named $(STAGE_ECO_FINAL)/spd.gds
 
 # Synthesize the patch onto the spare kinds
 $(ECO_PATCH_DIR)/netlist.stamp: $(ECO_PATCH_SOURCE) tools/synth_patch.tcl tools/tools.mk $(LIB_SLOW) FORCE
 	$(call stamp,$(SYNTH_VERSION) $(ECO_PATCH_KINDS),$(ECO_PATCH_SOURCE) tools/synth_patch.tcl tools/tools.mk $(LIB_SLOW))
 
 $(ECO_PATCH_NETLIST): $(ECO_PATCH_DIR)/netlist.stamp
-	$(call synthesize_patch,$@,band_patch,$(ECO_PATCH_SOURCE),$(ECO_PATCH_KINDS))
+	$(call synthesize_patch,$@,$(ECO_PATCH_TOP),$(ECO_PATCH_SOURCE),$(ECO_PATCH_KINDS))
 
 # Map it onto the spares of the base's final layout
-$(ECO_PATCH_MAPPED): $(ECO_PATCH_NETLIST) $(STAGE_FINAL)/spd.def eco/layout/map_patch.py eco/layout/boundary.txt
+$(ECO_PATCH_MAPPED): $(ECO_PATCH_NETLIST) $(STAGE_FINAL)/spd.def eco/layout/map_patch.py $(ECO_BOUNDARY)
 	$(PYTHON) eco/layout/map_patch.py --netlist $(ECO_PATCH_NETLIST) --def $(STAGE_FINAL)/spd.def \
-	    --lef $(PLATFORM)/lef/sg13g2_stdcell.lef --boundary eco/layout/boundary.txt --source $(ECO_PATCH_SOURCE) \
+	    --lef $(PLATFORM)/lef/sg13g2_stdcell.lef --boundary $(ECO_BOUNDARY) --source $(ECO_PATCH_SOURCE) \
 	    $(addprefix --kind ,$(ECO_PATCH_SPARE_OF)) --alternative sg13g2_buf_4=sg13g2_buf_2 --join-inputs --long-net 200 --out $@
 
 # The committed patch must be the one mapped on this base
@@ -62,51 +73,7 @@ $(eval $(call backend_stage,$(STAGE_ECO_FINAL),flow/finish.tcl,$(STAGE_METAL_ECO
 
 # The check is a target of its own, so that a change that misses it still leaves a layout for sign-off to judge
 .PHONY: eco-check
-eco-check: $(STAGE_ECO_CHECK)/spd.odb
+eco-check: eco-patch-named $(STAGE_ECO_CHECK)/spd.odb
 
 $(STAGE_ECO_FINAL)/spd.gds $(STAGE_ECO_FINAL)/spd.v $(STAGE_ECO_FINAL)/spd.def: $(STAGE_ECO_FINAL)/spd.odb
 	@test -s $@ || { echo "layout: $@ is missing"; exit 1; }
-
-# Sign-off of the changed layout with each grade's ECO configuration, and the project's own checks on it
-# The checks that test a check against a bad input ran on the base, whose scripts are the same.
-# make eco-signoff-133    signoff/spd_eco.toml, the layout in $(ECO_BUILD), built if missing
-# make eco-signoff-150    signoff/spd_150_eco.toml, the same layout
-ECO_SIGNOFF_CHECKS := power cell-count four-state scan-shift check-top-metal ir-drop clock-report
-ECO_CHECK_VARS = FINAL_DIR=$(STAGE_ECO_FINAL) FILE_LIST=$(ECO_FILE_LIST) BENCH_DIR=$(ECO_SRC)/tb
-
-# $(1) configuration, $(2) core period in ns, $(3) folder of the own checks
-define eco_signoff_recipe
-	@case "$(firstword -$(MAKEFLAGS))" in *n*) echo "signoff: no dry run, since the sign-off command would run"; exit 1;; esac; \
-	passed=""; failed=""; \
-	step() { name=$$1; shift; echo "signoff: $$name"; \
-	    if "$$@"; then passed="$$passed $$name"; echo "signoff: $$name passed"; \
-	    else failed="$$failed $$name"; echo "signoff: $$name FAILED"; fi; }; \
-	step eco-build $(MAKE) --no-print-directory eco-sources eco-synth eco-gds; \
-	step eco-check $(MAKE) --no-print-directory eco-check; \
-	if [ "$$failed" = " eco-build" ] || [ "$$failed" = " eco-build eco-check" ]; then \
-	    echo "signoff: the ECO layout or its sources failed, so sign-off and the checks were not run"; \
-	    failed="$$failed sign-off $(ECO_SIGNOFF_CHECKS)"; \
-	else \
-	    step sign-off $(SIGNOFF) run $(1) -D build=$(BUILD) -D eco_build=$(ECO_BUILD) -j $(THREADS) $(SIGNOFF_FLAGS) \
-	        --out $(SIGNOFF_OUT)/$(basename $(notdir $(1))); \
-	    for check in $(ECO_SIGNOFF_CHECKS); do \
-	        step $$check env SPD_CORE_PERIOD=$(2) $(MAKE) --no-print-directory $$check CHECKS_DIR=$(3) $(ECO_CHECK_VARS); \
-	    done; \
-	fi; \
-	echo "signoff: $(basename $(notdir $(1))): $$(wc -w <<< "$$passed") passed, $$(wc -w <<< "$$failed") failed$${failed:+ (failed:$$failed)}"; \
-	test -z "$$failed"
-endef
-
-.PHONY: eco-signoff-133 eco-signoff-150
-eco-signoff-133:
-	$(call eco_signoff_recipe,signoff/spd_eco.toml,7.52,$(ECO_BUILD)/checks)
-
-eco-signoff-150:
-	$(call eco_signoff_recipe,signoff/spd_150_eco.toml,6.66,$(ECO_BUILD)/checks_150)
-
-# Hand-off of the changed layout, at 150 MHz, against its sign-off report and power runs
-.PHONY: eco-handoff
-eco-handoff:
-	$(MAKE) --no-print-directory handoff handoff-selftest VIEW_FINAL=$(STAGE_ECO_FINAL) VIEWS_DIR=$(ECO_BUILD)/views \
-	    HANDOFF_DIR=$(ECO_BUILD)/handoff HANDOFF_CHECKS=$(ECO_BUILD)/handoff_checks \
-	    HANDOFF_REPORT=$(SIGNOFF_OUT)/spd_150_eco/report.json HANDOFF_POWER=$(ECO_BUILD)/checks_150/power

@@ -110,9 +110,7 @@ signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-clean-133 || status=1; \
 	$(MAKE) --no-print-directory signoff-150 || status=1; \
-	$(MAKE) --no-print-directory eco-signoff-133 || status=1; \
-	$(MAKE) --no-print-directory eco-signoff-150 || status=1; \
-	if [ $$status -eq 0 ]; then echo "signoff: all four configurations passed"; \
+	if [ $$status -eq 0 ]; then echo "signoff: both grades passed"; \
 	else echo "signoff: FAILED, see the lines of each configuration above"; fi; \
 	exit $$status
 

@@ -14,6 +14,7 @@ module spd_lane #(
     input  logic [15:0]  set_fraction,
     input  logic [12:0]  set_threshold,
     input  logic [31:0]  set_floor,
+    input  logic [7:0]   set_band,
     output logic         want_samples,
     output logic         lane_done,
     output logic         frame_dropped,
@@ -53,6 +54,7 @@ module spd_lane #(
     logic [15:0]        fraction_q;
     logic [12:0]        threshold_q;
     logic [31:0]        floor_q;
+    logic [7:0]         band_q;
 
     logic               fill_sel;
     logic               engine_sel;
@@ -201,6 +203,7 @@ module spd_lane #(
             fraction_q <= set_fraction;
             threshold_q <= set_threshold;
             floor_q <= set_floor;
+            band_q <= set_band;
         end
     end
 
@@ -510,6 +513,7 @@ module spd_lane #(
         .fraction     (fraction_q),
         .threshold    (threshold_q),
         .floor_level  (floor_q),
+        .band         (band_q),
         .index        (index_q),
         .frames       (frames_q),
         .busy         (test_busy),

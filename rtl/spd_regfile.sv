@@ -25,6 +25,7 @@ module spd_regfile #(
     output logic [15:0]       fraction,
     output logic [12:0]       threshold,
     output logic [31:0]       floor,
+    output logic [7:0]        band,
     output logic [16*32-1:0]  offset_table
 );
 
@@ -40,6 +41,7 @@ module spd_regfile #(
     localparam logic [7:0] ADDR_FRACTION  = 8'h07;
     localparam logic [7:0] ADDR_THRESHOLD = 8'h08;
     localparam logic [7:0] ADDR_FLOOR     = 8'h09;
+    localparam logic [7:0] ADDR_BAND      = 8'h0A;
 
     // Settings gate index, offset table entries follow
     localparam int G_OFFSETS   = 0;
@@ -48,7 +50,8 @@ module spd_regfile #(
     localparam int G_FRACTION  = 3;
     localparam int G_THRESHOLD = 4;
     localparam int G_FLOOR     = 5;
-    localparam int G_TABLE     = 6;
+    localparam int G_BAND      = 6;
+    localparam int G_TABLE     = 7;
     localparam int GATES       = G_TABLE + 16;
 
     logic req_sync;
@@ -133,6 +136,7 @@ module spd_regfile #(
             write_enable[G_FRACTION] <= write_access & (command_addr == ADDR_FRACTION);
             write_enable[G_THRESHOLD] <= write_access & (command_addr == ADDR_THRESHOLD);
             write_enable[G_FLOOR] <= write_access & (command_addr == ADDR_FLOOR);
+            write_enable[G_BAND] <= write_access & (command_addr == ADDR_BAND);
             for (int entry = 0; entry < 16; entry++) begin
                 write_enable[G_TABLE + entry] <= write_access & (command_addr == 8'h10 + 8'(entry));
             end
@@ -163,6 +167,7 @@ module spd_regfile #(
                                        : (gate == G_FRACTION)  ? ADDR_FRACTION
                                        : (gate == G_THRESHOLD) ? ADDR_THRESHOLD
                                        : (gate == G_FLOOR)     ? ADDR_FLOOR
+                                       : (gate == G_BAND)      ? ADDR_BAND
                                        : 8'h10 + 8'(gate - G_TABLE);
 
         register_clock_follows_write: assert property (@(posedge write_clk[gate])
@@ -229,6 +234,15 @@ module spd_regfile #(
             floor <= '0;
         end else begin
             floor <= command_wdata;
+        end
+    end
+
+    // Band limit: bits 7:0, the rest read zero
+    always_ff @(posedge write_clk[G_BAND] or negedge rst_n) begin
+        if (!rst_n) begin
+            band <= 8'd128;
+        end else begin
+            band <= command_wdata[7:0];
         end
     end
 
@@ -308,6 +322,7 @@ module spd_regfile #(
             ADDR_FRACTION:  read_word = {16'd0, fraction};
             ADDR_THRESHOLD: read_word = {19'd0, threshold};
             ADDR_FLOOR:     read_word = floor;
+            ADDR_BAND:      read_word = {24'd0, band};
             default: begin
                 if (command_addr[7:4] == 4'h1) begin
                     read_word = table_word[command_addr[3:0]];

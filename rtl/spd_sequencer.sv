@@ -16,6 +16,7 @@ module spd_sequencer #(
     input  logic [15:0]       fraction,
     input  logic [12:0]       threshold,
     input  logic [31:0]       floor,
+    input  logic [7:0]        band,
     input  logic [16*32-1:0]  offset_table,
     input  logic [LANES-1:0]  lane_done,
     input  logic              records_empty,
@@ -29,6 +30,7 @@ module spd_sequencer #(
     output logic [15:0]       set_fraction,
     output logic [12:0]       set_threshold,
     output logic [31:0]       set_floor,
+    output logic [7:0]        set_band,
     output logic              busy,
     output logic [3:0]        step,
     output logic              done_set,
@@ -139,12 +141,14 @@ module spd_sequencer #(
             set_fraction <= '0;
             set_threshold <= '0;
             set_floor <= '0;
+            set_band <= 8'd128;
         end else begin
             set_decim <= decim;
             set_frames <= frames;
             set_fraction <= fraction;
             set_threshold <= threshold;
             set_floor <= floor;
+            set_band <= band;
         end
     end
 

@@ -7,8 +7,6 @@ steps=(
     "model:make model"
     "function:make signoff-function"
     "function-150:make signoff-function-150"
-    "eco-model:make eco-model"
-    "eco-function:make signoff-function-eco"
     "mutant-replay:make mutant-replay"
     "mutant-replay-selftest:make mutant-replay-selftest"
     "flow:make place"
