@@ -6,7 +6,8 @@
 # the sequencer also hold a flop and two multiplexers a bit for a late register of up to ten bits, and strong
 # buffers for settings that must cross the die to the lanes. The coherence test decides which bins leave, so
 # a late change of the record rule lands there, and each lane's coherence unit holds three groups of its own
-# besides the three spread over the lane. NAND2 is the most common gate of a mapped change, so each group
+# besides the three spread over the lane. Those three are placed among the unit's registers, where such a
+# change is made, and not among its datapath gates. NAND2 is the most common gate of a mapped change, so each group
 # holds more of it than of the other gates.
 set spare_group_cells {
     sg13g2_sdfrbpq_1 4
@@ -29,8 +30,8 @@ set spare_register_cells {
     sg13g2_buf_4 4
 }
 set spare_groups {
-    coherence0 3 g_lane[0].u_lane.u_coherence.* plain
-    coherence1 3 g_lane[1].u_lane.u_coherence.* plain
+    coherence0 3 g_lane[0].u_lane.u_coherence.* registers
+    coherence1 3 g_lane[1].u_lane.u_coherence.* registers
     lane0 3 g_lane[0].u_lane.* plain
     lane1 3 g_lane[1].u_lane.* plain
     zoom0 1 g_lane[0].u_zoom.* plain
@@ -43,8 +44,9 @@ set spare_groups {
     cfg_port 1 u_cfg_port.* plain
 }
 set spare_clock_port clk
-# The reset synchronizers' flops take the raw reset, so no spare takes its reset from them
-set spare_reset_excluded {*u_rst_sync_*}
+# Every spare flop takes the synchronized core reset, the register port's group too, since all are on the core
+# clock. The reset synchronizer's output stage and the test-mode bypass behind it are found by name and kind.
+set spare_reset_stage {u_rst_sync_core.stage2*}
 set spare_tie_cell sg13g2_tielo
 set spare_tie_pin L_LO
 set spare_tie_fanout 8
@@ -52,7 +54,7 @@ set spare_tie_fanout 8
 # The groups are placed among their unit's cells as global placement left them, before the first repair and
 # legalization. Every input is tied low through a tie cell of its own group, and every output stays open.
 # Gates and ties are kept from repair by dont_touch. Flops stay free, so that the tree builder can hang
-# their clock pins on the tree: each takes the core clock and the reset of the nearest core flop.
+# their clock pins on the tree: each takes the core clock and the core reset net of the nearest core flop.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -63,33 +65,77 @@ proc spare_center {inst} {
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# Find the core clock net and the flops on it
+# Find the nets of the synchronized core reset
+# The bypass multiplexer after the synchronizer drives it, through buffers and pairs of inverters.
+set reset_stage NULL
+foreach inst [$block getInsts] {
+    if {[string match $spare_reset_stage [$inst getName]] && [$inst findITerm Q] ne "NULL"} {
+        set reset_stage $inst
+    }
+}
+if {$reset_stage eq "NULL"} {
+    error "spares: no flop matches $spare_reset_stage"
+}
+set reset_root NULL
+foreach iterm [[[$reset_stage findITerm Q] getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[string match sg13g2_mux2_* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "A0"} {
+        set reset_root [[$inst findITerm X] getNet]
+    }
+}
+if {$reset_root eq "NULL"} {
+    error "spares: no bypass multiplexer after [$reset_stage getName]"
+}
+set core_resets [dict create [$reset_root getName] 0]
+set frontier [list $reset_root 0]
+while {[llength $frontier]} {
+    set next {}
+    foreach {net inverted} $frontier {
+        foreach iterm [$net getITerms] {
+            set master [[$iterm getInst] getMaster]
+            if {![$iterm isInputSignal] || ![regexp {^sg13g2_(buf|inv)_} [$master getName] -> kind]} {
+                continue
+            }
+            set output [[[$iterm getInst] findITerm [expr {$kind eq "buf" ? "X" : "Y"}]] getNet]
+            if {$output eq "NULL" || [dict exists $core_resets [$output getName]]} {
+                continue
+            }
+            set polarity [expr {$kind eq "inv" ? !$inverted : $inverted}]
+            dict set core_resets [$output getName] $polarity
+            lappend next $output $polarity
+        }
+    }
+    set frontier $next
+}
+
+# Find the core clock net and the flops on it that take the core reset
 set core_clock [[$block findBTerm $spare_clock_port] getNet]
 set clock_flops {}
 foreach iterm [$core_clock getITerms] {
     set inst [$iterm getInst]
-    if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "CLK" && [$inst findITerm RESET_B] ne "NULL"} {
-        set excluded 0
-        foreach pattern $spare_reset_excluded {
-            if {[string match $pattern [$inst getName]]} {
-                set excluded 1
-            }
-        }
-        if {!$excluded} {
-            lappend clock_flops $inst
-        }
+    if {[$iterm getMTerm] eq "NULL" || [[$iterm getMTerm] getName] ne "CLK" || [$inst findITerm RESET_B] eq "NULL"} {
+        continue
+    }
+    set reset [[$inst findITerm RESET_B] getNet]
+    if {$reset ne "NULL" && [dict exists $core_resets [$reset getName]]
+            && [dict get $core_resets [$reset getName]] == 0} {
+        lappend clock_flops $inst
     }
 }
 if {[llength $clock_flops] == 0} {
-    error "spares: no flop on the net of $spare_clock_port"
+    error "spares: no flop on the net of $spare_clock_port takes the core reset"
 }
+puts "spares: the core reset has [dict size $core_resets] nets, [llength $clock_flops] flops on $spare_clock_port take it"
 
-# Choose group centres within each unit by a few rounds of k-means over its cells
-proc unit_centres {pattern count} {
+# Choose group centres within each unit by a few rounds of k-means over its cells, or over its flops alone
+proc unit_centres {pattern count registers} {
     set pattern [string map {[ \\[ ] \\]} $pattern]
     set points {}
     foreach inst [[ord::get_db_block] getInsts] {
-        if {![[$inst getMaster] isBlock] && [string match $pattern [string map {\\ {}} [$inst getName]]]} {
+        if {[[$inst getMaster] isBlock] || ![string match $pattern [string map {\\ {}} [$inst getName]]]} {
+            continue
+        }
+        if {!$registers || [$inst findITerm CLK] ne "NULL"} {
             lappend points [spare_center $inst]
         }
     }
@@ -128,7 +174,7 @@ proc unit_centres {pattern count} {
     return $centres
 }
 
-# Return the reset net of the core flop nearest to a point
+# Return the core reset net of the core flop nearest to a point
 proc nearest_reset {x y} {
     set best NULL
     set best_distance -1
@@ -177,7 +223,7 @@ foreach {unit count pattern kind} $spare_groups {
         }
     }
     set index 0
-    foreach centre [unit_centres $pattern $count] {
+    foreach centre [unit_centres $pattern $count [expr {$kind eq "registers"}]] {
         lassign $centre cx cy
         set group ${unit}_$index
         set reset [nearest_reset $cx $cy]
