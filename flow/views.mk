@@ -80,7 +80,7 @@ $(VIEWS_DIR)/spd.gds: $(VIEW_FINAL)/spd.gds
 SIGNOFF_FLAGS ?=
 SIGNOFF_CHECKS := power power-selftest cell-count four-state four-state-selftest scan-shift scan-shift-selftest \
     check-top-metal check-top-metal-selftest ir-drop clock-report check-floorplan check-floorplan-selftest \
-    mutant-replay mutant-replay-selftest
+    mutant-replay mutant-replay-selftest spare-resets spare-resets-selftest
 GRADE_150_CHECKS := $(BUILD)/checks_150
 
 # $(1) clean first (1) or not, $(2) configuration, $(3) core period in ns, $(4) folder of the own checks

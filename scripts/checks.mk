@@ -135,3 +135,107 @@ clock-report:
 	done > $(CLOCK_DIR)/report.txt; \
 	echo "clock-report: wrote $(CLOCK_DIR)/report.txt"; \
 	test $$failed -eq 0 || { echo "clock-report: FAIL"; exit 1; }
+
+# Power of the routed block by unit and by cell kind, from a sign-off run's table of instance power. The
+# clock tree rule is held to the clock nets of the layout that run read.
+POWER_BREAKDOWN_TSV       ?= $(SIGNOFF_OUT)/$(TOP)/power/instances.tsv
+POWER_BREAKDOWN_DEF       ?= $(dir $(POWER_BREAKDOWN_TSV))../layout/final.def
+POWER_BREAKDOWN_LABEL     ?= 133 MHz grade
+POWER_BREAKDOWN_EXPECT_MW ?=
+POWER_BREAKDOWN_OUT       ?= $(CHECKS_DIR)/power_breakdown.rst
+.PHONY: power-breakdown power-breakdown-selftest clock-edges clock-edges-selftest
+power-breakdown:
+	$(PYTHON) scripts/power_breakdown.py "$(POWER_BREAKDOWN_LABEL)=$(POWER_BREAKDOWN_TSV)" \
+	    --def $(POWER_BREAKDOWN_DEF) $(if $(POWER_BREAKDOWN_EXPECT_MW),--expect-mw $(POWER_BREAKDOWN_EXPECT_MW)) \
+	    --out $(POWER_BREAKDOWN_OUT)
+
+# $(call refused,SELFTEST,FOLDER,CASE,SCRIPT ARGUMENTS,MESSAGE) runs a script on a bad input and wants its FAIL line
+define refused
+	@echo "$(1): $(3)"
+	@if $(PYTHON) $(4) > $(2)/$(3).log 2>&1; then \
+	    cat $(2)/$(3).log; echo "$(1): the script passed a bad input"; exit 1; fi
+	@grep -q "FAIL .*$(5)" $(2)/$(3).log || { cat $(2)/$(3).log; echo "$(1): failed for another reason"; exit 1; }
+	@grep "FAIL" $(2)/$(3).log
+endef
+
+# The breakdown must pass a small table that sums to 5.40 mW, and refuse it with a row removed, an unparsable
+# row, an instance of no unit, a missing column, or a repair buffer on a clock net of its layout
+POWER_BREAKDOWN_BAD := $(CHECKS_DIR)/power_breakdown_selftest
+power-breakdown-selftest:
+	@mkdir -p $(POWER_BREAKDOWN_BAD)
+	@printf '%s\t%s\t%s\t%s\t%s\t%s\n' instance cell internal_w switching_w leakage_w total_w \
+	    'g_lane[0].u_zoom.phase_q' sg13g2_sdfrbpq_1 1.0e-3 0.5e-3 1.0e-7 1.5001e-3 \
+	    clkbuf_leaf_0_clk sg13g2_buf_8 2.0e-3 1.0e-3 0 3.0e-3 \
+	    rebuffer12 sg13g2_buf_1 1.0e-4 1.0e-4 0 2.0e-4 \
+	    'g_lane[0].u_lane.u_frame_ping.u_macro' $(SRAM) 7.0e-4 0 0 7.0e-4 \
+	    FILLER_0_0 sg13g2_fill_8 0 0 0 0 > $(POWER_BREAKDOWN_BAD)/good.tsv
+	@printf '%s\n' 'VERSION 5.8 ;' 'DESIGN spd ;' 'NETS 3 ;' \
+	    '    - clk ( PIN clk ) ( clkbuf_leaf_0_clk A ) + USE CLOCK ;' \
+	    '    - clknet_leaf_0_clk ( clkbuf_leaf_0_clk X ) ( g_lane\[0\].u_zoom.phase_q CLK ) + USE CLOCK ;' \
+	    '    - net12 ( rebuffer12 X ) ( g_lane\[0\].u_zoom.phase_q D ) ;' 'END NETS' 'END DESIGN' \
+	    > $(POWER_BREAKDOWN_BAD)/good.def
+	@echo "power-breakdown-selftest: the good table"
+	@$(PYTHON) scripts/power_breakdown.py $(POWER_BREAKDOWN_BAD)/good.tsv --def $(POWER_BREAKDOWN_BAD)/good.def \
+	    --expect-mw 5.40 > $(POWER_BREAKDOWN_BAD)/good.log 2>&1 \
+	    || { cat $(POWER_BREAKDOWN_BAD)/good.log; echo "power-breakdown-selftest: the good table was refused"; exit 1; }
+	@grep "total matches" $(POWER_BREAKDOWN_BAD)/good.log
+	@grep -v rebuffer12 $(POWER_BREAKDOWN_BAD)/good.tsv > $(POWER_BREAKDOWN_BAD)/row_removed.tsv
+	$(call refused,power-breakdown-selftest,$(POWER_BREAKDOWN_BAD),row_removed,\
+	    scripts/power_breakdown.py $(POWER_BREAKDOWN_BAD)/row_removed.tsv --expect-mw 5.40,not the expected 5.40 mW)
+	@{ cat $(POWER_BREAKDOWN_BAD)/good.tsv; printf 'hold7\tsg13g2_buf_1\t1.0e-5\tn/a\t0\t1.0e-5\n'; } \
+	    > $(POWER_BREAKDOWN_BAD)/unparsable.tsv
+	$(call refused,power-breakdown-selftest,$(POWER_BREAKDOWN_BAD),unparsable,\
+	    scripts/power_breakdown.py $(POWER_BREAKDOWN_BAD)/unparsable.tsv,line 7: unparsed row)
+	@{ cat $(POWER_BREAKDOWN_BAD)/good.tsv; printf 'u_filter._1_\tsg13g2_nand2_1\t1.0e-5\t0\t0\t1.0e-5\n'; } \
+	    > $(POWER_BREAKDOWN_BAD)/no_unit.tsv
+	$(call refused,power-breakdown-selftest,$(POWER_BREAKDOWN_BAD),no_unit,\
+	    scripts/power_breakdown.py $(POWER_BREAKDOWN_BAD)/no_unit.tsv,no unit rule matches instance u_filter._1_)
+	@cut -f 1-4,6 $(POWER_BREAKDOWN_BAD)/good.tsv > $(POWER_BREAKDOWN_BAD)/no_leakage.tsv
+	$(call refused,power-breakdown-selftest,$(POWER_BREAKDOWN_BAD),no_leakage,\
+	    scripts/power_breakdown.py $(POWER_BREAKDOWN_BAD)/no_leakage.tsv,lacks the column(s) leakage_w)
+	@sed 's/phase_q D ) ;/phase_q CLK ) + USE CLOCK ;/' $(POWER_BREAKDOWN_BAD)/good.def > $(POWER_BREAKDOWN_BAD)/repair_on_clock.def
+	$(call refused,power-breakdown-selftest,$(POWER_BREAKDOWN_BAD),repair_on_clock,\
+	    scripts/power_breakdown.py $(POWER_BREAKDOWN_BAD)/good.tsv --def $(POWER_BREAKDOWN_BAD)/repair_on_clock.def,1 buffer)
+	@echo "power-breakdown-selftest: refused as expected"
+
+# Rising edges at the flops' clock pins against those of their clock port, by unit, in the workload dump of make power
+CLOCK_EDGES_VCD     ?= $(CHECKS_DIR)/power/workload.vcd
+CLOCK_EDGES_WORKERS ?= 4
+CLOCK_EDGES_OUT     ?= $(CHECKS_DIR)/clock_edges.rst
+clock-edges:
+	$(PYTHON) scripts/clock_edges.py $(CLOCK_EDGES_VCD) --workers $(CLOCK_EDGES_WORKERS) --out $(CLOCK_EDGES_OUT)
+
+# The count must give 50% to a flop whose gate opens for two of four edges, and refuse a dump without its
+# window's end and a dump where a clock pin goes unknown
+CLOCK_EDGES_BAD  := $(CHECKS_DIR)/clock_edges_selftest
+CLOCK_EDGES_CASE := tests/cases/power/clock_edges
+clock-edges-selftest:
+	@mkdir -p $(CLOCK_EDGES_BAD)
+	@echo "clock-edges-selftest: three flops, one of them gated for two of four edges"
+	@$(PYTHON) scripts/clock_edges.py $(CLOCK_EDGES_CASE).vcd --netlist $(CLOCK_EDGES_CASE).v \
+	    > $(CLOCK_EDGES_BAD)/good.log 2>&1 || { cat $(CLOCK_EDGES_BAD)/good.log; exit 1; }
+	@grep -E -q "^lane 0 FFT +clk +1 +50.0 +50.0 " $(CLOCK_EDGES_BAD)/good.log \
+	    && grep -E -q "^all flops +cfg_clk clk +3 +80.0 +20.0 " $(CLOCK_EDGES_BAD)/good.log \
+	    || { cat $(CLOCK_EDGES_BAD)/good.log; echo "clock-edges-selftest: wrong count"; exit 1; }
+	@grep -E "^(lane 0 FFT|all flops) " $(CLOCK_EDGES_BAD)/good.log
+	@sed '/^1($$/d' $(CLOCK_EDGES_CASE).vcd > $(CLOCK_EDGES_BAD)/no_end.vcd
+	$(call refused,clock-edges-selftest,$(CLOCK_EDGES_BAD),no_end,\
+	    scripts/clock_edges.py $(CLOCK_EDGES_BAD)/no_end.vcd --netlist $(CLOCK_EDGES_CASE).v,ends before its window)
+	@sed '0,/^1%$$/s//x%/' $(CLOCK_EDGES_CASE).vcd > $(CLOCK_EDGES_BAD)/unknown_clock.vcd
+	$(call refused,clock-edges-selftest,$(CLOCK_EDGES_BAD),unknown_clock,\
+	    scripts/clock_edges.py $(CLOCK_EDGES_BAD)/unknown_clock.vcd --netlist $(CLOCK_EDGES_CASE).v,goes unknown 1 times)
+	@echo "clock-edges-selftest: refused as expected"
+
+# Every spare flop's reset must trace back to the synchronized core reset
+.PHONY: spare-resets spare-resets-selftest
+spare-resets:
+	$(PYTHON) scripts/spare_resets.py $(FINAL_DIR)/$(TOP).def
+
+# The check must refuse the final layout with one spare flop's reset moved onto a tie-high net
+SPARE_RESETS_BAD := $(CHECKS_DIR)/spare_resets_selftest
+spare-resets-selftest:
+	@mkdir -p $(SPARE_RESETS_BAD)
+	@$(PYTHON) scripts/spare_resets.py $(FINAL_DIR)/$(TOP).def --write-bad $(SPARE_RESETS_BAD)/tied.def
+	$(call refused,spare-resets-selftest,$(SPARE_RESETS_BAD),tied,\
+	    scripts/spare_resets.py $(SPARE_RESETS_BAD)/tied.def,spare flops do not take the synchronized core reset)
+	@echo "spare-resets-selftest: refused as expected"

@@ -9,6 +9,8 @@ steps=(
     "function-150:make signoff-function-150"
     "mutant-replay:make mutant-replay"
     "mutant-replay-selftest:make mutant-replay-selftest"
+    "power-breakdown-selftest:make power-breakdown-selftest"
+    "clock-edges-selftest:make clock-edges-selftest"
     "flow:make place"
     "equivalence:make equivalence"
     "early:make signoff-early"
