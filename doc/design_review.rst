@@ -365,3 +365,98 @@ from the base's and the change's own runs (B and M), records 11 and 12 in runs/.
        drivers on 100 to 160 fF left it 0.725 ns short of 6.66 ns.
      - Each patch net over 200 um gets a free spare buffer within 80 um of its driver.
      - Record 12, attempt 8: +0.080 ns in the change's own check; sign-off in record 13
+
+Power-spin findings
+-------------------
+
+The plan for release 1.3 (the band mask in the RTL and the workload power recovered) was reviewed by
+reading before the work, against the requirements, release 1.2 and its power breakdown at 133 MHz (P-1 to
+P-5). The other findings came from that breakdown and from the spin's own runs (Z), records 14 and 15 in
+runs/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 30 30
+
+   * - ID
+     - Finding
+     - Fix
+     - Shown by
+   * - P-1
+     - The zoom unit's multiplier pipelines, ``pipe``, ``decim_pipe``, ``mixer_a`` and both integrators load
+       in every cycle while pairs stream (about 5.2 of the units' 11.2 mW of flop power), so gating the
+       other groups saves about 4.3 mW at 133 MHz, short of a 13% goal.
+     - The power goal is 8% below release 1.2 at each grade (43.4 and 38.5 mW). A goal missed after three
+       recorded attempts would be left open in ``signoff/pending``.
+     - Sign-off ``power`` and ``goals`` at both grades; the breakdown before and after in record 14
+   * - P-2
+     - A group gate enabled by its load term alone misses the synchronous ``step_clear`` of ``integ``,
+       ``delay``, ``phase``, ``decim_count`` and the window control, because inputs stop before a step
+       boundary, so every later step would be wrong.
+     - Each group's enable is its load term OR its clear term. The step settings sit behind a gate opened
+       by ``step_start``. Each group has the assertion that its work finds its gate and the unit's gate open.
+     - The locked bench's sweep3, band_step and decim runs; mutant replay cases
+       ``zoom_comb_step_clear_dropped`` and ``zoom_integ_step_clear_dropped``
+   * - P-3
+     - Stopping the spare flops' clock would break the ECO stage, which maps patch flops onto spare flops
+       and never rewires a clock.
+     - The spare flops stay balanced sinks on the core clock. Their power is recorded.
+     - Spare plan in the design specification; record 14
+   * - P-4
+     - A spare flop on the core clock that took the register port's reset would be released asynchronously
+       to its clock.
+     - Every spare flop takes the synchronized core reset, the register port's group too.
+     - ``make spare-resets``; ``crossings``
+   * - P-5
+     - An idle target below release 1.2 did not follow from the breakdown, since the hold-off registers take
+       0.01 mW, the spare flops stay clocked, and cloned gates leave the trunk above them running.
+     - Idle is held at release 1.2's 4.6 mW at 6.66 ns at most. The hold-off registers stay on the free
+       clock.
+     - The own power check's idle run on the routed netlist at both grades
+   * - Z-1
+     - The zoom units took 14.6 mW of release 1.2's 41.85 mW at 133 MHz. Their one gate stays open while any
+       pair is in flight, so it passed every clock edge of the streaming window to 915 flops, most of which
+       load once in four cycles or once a decimated sample.
+     - Fifteen group gates below the unit's gate, each enabled by its group's load OR clear term; the step
+       settings behind a gate opened by ``step_start`` (design specification, section Clock gating).
+     - Record 14: the units 14.55 to 11.26 mW at 133 MHz, 47.8% of their flop edges removed (none before);
+       the assertions ``group_clock_follows_work`` and ``group_work_finds_gate_open`` in every bench run
+   * - Z-2
+     - The clock tree took 9.1 mW (21.8%) at 133 MHz, and the tree's trunk above the gates runs in every
+       cycle.
+     - Partly: the leaf buffers behind the new group gates stop with them (tree 8.79 to 7.38 mW). Placing
+       gates by their loads was not done, since both goals were met.
+     - Record 14, tables after the changes; open item in the README
+   * - Z-3
+     - Eight spare flops of release 1.2 (the input stage's group and lane 0's first group) took the
+       tied-off reset of a neighbour without reset.
+     - The spare stage traces the core reset's nets from the synchronizer and picks the nearest flop on one
+       of them.
+     - ``make spare-resets``: 92 of 92 on the core reset; it lists the eight on release 1.2's layout
+   * - Z-4
+     - The coherence test's spare groups were placed by k-means over all of its cells, up to 560 um from the
+       pipeline registers that a change of the record rule uses, and the band mask met 6.66 ns by 0.080 ns.
+     - The groups are placed by k-means over the unit's flops.
+     - The spare plan in the design specification. No change was mapped onto the new groups, so their
+       margin is not measured.
+   * - Z-5
+     - ``model.write_register`` masked a written word before it limited it (0x25 to ``OFFSETS`` gave 5, the
+       RTL and the interface specification give 16).
+     - The model limits the whole 32-bit word.
+     - ``test_register_limit_compares_whole_word``, ten of whose cases fail on the old function
+   * - Z-6
+     - The base's hold slack fell from +0.093 ns (release 1.1) to +0.055 ns (release 1.2).
+     - None needed. Release 1.2's worst hold path ran from ``scan_in[7]`` to the first flop of its chain,
+       ``g_lane[1].u_lane.u_cmul.ri_lo_q[1]`` (SCD), behind the lane and engine gates. The port's delay is
+       referred to a flop behind a capture gate, clocked 0.08 ns earlier, and the flow repairs hold to a
+       margin of 0.03 ns, so the path ended near that margin. It is not a defect.
+     - On the release 1.3 layout the worst hold is +0.094 ns at the fast corner, a scan link from
+       ``g_lane[1].u_lane.u_coherence.count[3][4]`` to ``g_lane[1].u_lane.mag_word[56]`` (SCD), and every
+       ``scan_in`` port has +0.099 ns or more (record 15)
+   * - Z-7
+     - With a random start state in place of unknowns, the locked bench's ``one_lane`` and ``sweep3`` runs
+       pass when the integrators' enable lacks ``step_clear``. In four states they fail only because the
+       integrators then stay unknown from power-up.
+     - None in the bench, which is locked. The assertion ``group_work_finds_gate_open`` catches it in every
+       run.
+     - Mutant replay case ``zoom_integ_step_clear_dropped``

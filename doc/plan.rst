@@ -493,7 +493,8 @@ Clock gating
 ~~~~~~~~~~~~
 
 Every gate's enable follows work: an accepted input pair, a busy engine, an SRAM access or a register
-write. Each enable comes from a flop beside its gate and is computed a cycle ahead.
+write. The enable of each gate in the table comes from a flop beside its gate and is computed a cycle ahead.
+The zoom unit's group gates are the exception described below.
 
 .. list-table::
    :header-rows: 1
@@ -504,6 +505,10 @@ write. Each enable comes from a flop beside its gate and is computed a cycle ahe
      - the lane is enabled in the step in progress, or the memory BIST is on
    * - zoom unit gate
      - a pair is being processed by an active zoom unit
+   * - zoom group gates (15 a unit, below the zoom unit gate)
+     - the group loads or is cleared by the step restart (table below)
+   * - zoom step settings gate
+     - ``step_start``, on the free-running clock
    * - engine gate
      - the engine transforms, multiplies, accumulates or tests
    * - SRAM gate (one per SRAM)
@@ -512,6 +517,64 @@ write. Each enable comes from a flop beside its gate and is computed a cycle ahe
      - read data is due at the SRAM's output
    * - register gates (one per register of the register file)
      - that register is written
+
+Inside the zoom unit, the unit's gate is the master of 15 group gates. Each group gate opens only in the
+cycles in which its registers load or are cleared by ``step_clear``, the cycle after ``step_start``. Pairs
+arrive at most one every four cycles, so most groups load in one or two slots of four, and the CIC combs
+and the window once per decimated sample. The enable of a group that ``step_clear`` resets must hold the
+clear term, because the input stops before a step boundary and a gate opened by the load alone would keep
+the old step's state. The registers that load in every cycle while pairs stream (``pipe``, ``decim_pipe``,
+``mixer_a`` and the mixer multiplier's stages) stay on the unit's clock. A copying stage (the base and sign
+delays and the stages of the interpolation and window multiplier) is clocked in the cycles after the
+register it copies has loaded, and its copy is read only then.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Registers
+     - Enable
+   * - count
+     - ``decim_count``
+     - ``start | step_clear``
+   * - phase
+     - ``phase``
+     - ``pipe[1] | step_clear``
+   * - lookup
+     - ``aux_a``, ``aux_b``, ``base_early``, ``negate_early``
+     - ``start | pipe[1] | window_load``
+   * - base middle, base late
+     - ``base_middle``, ``negate_middle``; ``base_late``, ``negate_late``
+     - ``pipe[1] | pipe[2]``; ``pipe[2] | pipe[3]``
+   * - aux partial, aux product
+     - the interpolation and window multiplier's two stages
+     - ``pipe[1] | pipe[2] | mul_valid``; ``pipe[2] | pipe[3] | sum_valid``
+   * - held
+     - ``held_a``, ``held_b``
+     - ``pipe[2]``
+   * - mixer B, cosine
+     - ``mixer_b``; ``cosine``
+     - ``pipe[3] | pipe[5]``; ``pipe[4]``
+   * - integrators
+     - ``integ1``, ``integ2``
+     - ``pipe[6..10] | step_clear``
+   * - combs
+     - ``delay1``, ``comb_diff``, ``delay2``
+     - ``decim_pipe[8..12] | step_clear``
+   * - gain
+     - ``window_gain``
+     - ``decim_pipe[2]``
+   * - window
+     - the window control, ``sample_valid_q`` and ``index``
+     - ``decim_pipe[9] | window_load | mul_valid | sum_valid | product_valid | sample_valid_q | step_clear``
+   * - frame
+     - ``frame``
+     - ``decim_pipe[9..12] | product_valid``
+
+The step settings ``offset`` and ``decim`` load at ``step_start``, when the unit's gate is still closed, so
+they sit behind a gate of their own on the free-running clock, opened by ``step_start``. Each group enable
+is combinational from registers of the unit and reaches its gate within the cycle, and the sign-off timing
+checks it against the early clock at the gate.
 
 In ``mbist`` mode the registered ``mbist_en`` opens the lane, SRAM and capture gates, so the BIST works
 with no sweep programmed. Multiplier operands come from registers that hold while their gate is off.
@@ -712,7 +775,7 @@ legalized with the rest. ``flow/spares.tcl`` holds the plan.
      - k-means over the lane's cells
    * - each lane's coherence test
      - 3 a lane
-     - k-means over the unit's cells
+     - k-means over the unit's flops
    * - each zoom unit
      - 1 a unit
      - centre of the unit's cells
@@ -732,6 +795,9 @@ beside the register file and the sequencer also hold six more flops, 18 more mul
 strong buffers, since a late register takes a flop and a hold multiplexer a bit, its read takes another
 multiplexer, and settings cross the die to the lanes. The coherence test decides which bins leave, so a
 late change of the record rule lands there, and each lane's coherence unit has three groups of its own.
+They are placed among the unit's registers, which such a change uses, and not among all of its cells. In
+release 1.2 they were placed by all of the unit's cells, up to 560 um from its pipeline registers at the
+unit's west end, and the band mask met 6.66 ns by only 0.080 ns.
 The 22 groups hold 716 spares, about 1.2% of the placed cells, with 200 tie cells beside them.
 
 Every input of a spare is tied low through a tie cell of its group (sg13g2_tielo, at most eight inputs
@@ -741,17 +807,23 @@ timing repair by dont_touch. The flops stay free so that the clock tree builder 
 Spare flops are clocked, reset and scanned as follows:
 
 - Each spare flop takes the core clock ``clk`` from the clock tree, so a used spare is a balanced sink.
-- Each takes the reset net of the nearest core flop on ``clk`` other than the reset synchronizers' own
-  flops, which take the raw reset. That net carries the synchronized core reset, so ``clk`` and the core
-  reset always come as a pair. This holds in the register port's group too, where no spare flop
-  takes ``cfg_clk`` or ``cfg_rst_n``, so the ``cfg_clk`` segment of the scan chain stays whole.
+- Each takes the synchronized core reset, on the reset net of the nearest core flop on ``clk`` that takes
+  it. The flow finds the core reset's nets from the synchronizer's output stage through the test-mode
+  bypass and the buffers and inverter pairs behind it, so no spare flop takes a tied-off reset pin, the
+  raw reset or the register port's reset. ``clk`` and the core reset always come as a pair, because a
+  reset released asynchronously to a flop's clock would need a synchronizer in that domain. This holds in
+  the register port's group too, where no spare flop takes ``cfg_clk`` or ``cfg_rst_n``, so the ``cfg_clk``
+  segment of the scan chain stays whole.
 - The spare flops are scan flops with their scan enable and scan data tied low, and they are not on a
   chain. A used spare flop therefore works in functional and capture modes but is not scan-tested; a
   change that needs it tested can stitch it into the nearest chain in the metal layers.
 
-Eight spare flops break the second rule on the base: those of the input stage's group and of lane 0's
-first group, whose nearest flop has no reset, took its tied-off reset pin. A change that uses one of them
-must connect its reset to the core reset in the metal layers.
+In release 1.2, eight spare flops (the input stage's group and lane 0's first group) took the tied-off reset
+pin of a neighbour without reset. The search above replaced the nearest-flop rule in release 1.3.
+
+The spare flops stay on the free-running core clock, so a change can use them with no clock wiring. They
+and their leaf buffers take about 0.7 mW of workload power and count towards the idle power (runs/,
+record 14).
 
 Speed grades
 ------------
@@ -826,16 +898,17 @@ coherence test and the complex multiplier (section Speed grades), each for a pat
 sign-off report. Both grades are built from that RTL. The function at the ports is unchanged apart from two
 more cycles of latency per frame, which the bench's limits allow.
 
-Band mask (ECO)
----------------
+Release 1.3 is an all-layer spin. It folds the band mask into the RTL (section Band mask) and gates the zoom
+units' register groups (section Clock gating), for the workload power of release 1.2's breakdown. Its
+function at the ports equals that of release 1.2's changed layout, cycle for cycle, as the locked bench
+checks.
+
+Band mask
+---------
 
 The band mask drops the records of bins far from the zoom centre, under the register ``BAND`` (interface
-specification, section Band mask). It came after the RTL freeze and is made as an ECO. The frozen RTL stays
-as it is, the change is a patch set that the build applies to a copy of the frozen sources, and the layout
-change connects spare cells of the frozen layout (section Spare cells) in the metal layers only, so no base
-layer changes.
-
-The logic sits in three places:
+specification, section Band mask). Release 1.2 made it as a metal-only ECO on spare cells of the frozen
+layout. From release 1.3 it is part of the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -843,34 +916,23 @@ The logic sits in three places:
    * - Unit
      - Logic
    * - Register file
-     - ``band_write``, the decoded write strobe of address 0x0A, registered like the other strobes, and
-       ``band``, eight flops that reset to 128 and load ``command_wdata[7:0]`` in the cycle after the strobe,
-       the cycle in which the other settings load. The read multiplexer returns ``band`` at 0x0A.
+     - ``band``, eight flops that reset to 128 behind a write gate of their own (``G_BAND``), loaded from
+       ``command_wdata[7:0]`` like the other settings. The read multiplexer returns ``band`` at 0x0A, with
+       bits 31:8 zero.
    * - Sequencer
-     - ``set_band``, eight flops that reset to 128 and load ``band`` while ``latch_enable`` is high, at the
-       edge at which the gated step settings load
-   * - Coherence test, in each lane
-     - ``band_pass``, one flop on the free-running clock that holds whether the bin in stage 5 lies within
-       ``set_band``: its distance (``bin[7] ? -bin : bin`` in 8 bits, so bin 128 gives 128) is compared a
+     - ``set_band``, latched with the other step settings behind the settings gate
+   * - Lane
+     - ``band_q``, copied at the lane's start with the other step settings
+   * - Coherence test
+     - ``band_pass``, one flop on the engine clock that holds whether the bin in stage 5 lies within
+       ``band_q``. Its distance (``bin[7] ? -bin : bin`` in 8 bits, so bin 128 gives 128) is compared a
        stage ahead, from ``bin[4]``. A bin outside the band enters stage 6 with its valid bit cleared.
 
 A bin cleared at stage 6 never raises ``pass``, so it gives no record and never stalls the pass on a full
-output slot. Its issue and its bank reads still take place, so a pass never takes longer than before, and it
-is shorter where a dropped bin would have waited for the output slot. The lane takes ``set_band`` straight
-from the sequencer, with no step copy of its own, because ``set_band`` changes only when a step's settings
-are latched, and no coherence pass runs then.
-
-``band_pass`` runs on the free-running clock because it is built from a spare flop, which the clock tree
-reaches ungated. The engine clock runs in every cycle of a coherence pass, so ``bin[4]`` and the test
-advance together; the assertion ``band_pass_follows_bin`` checks in every bench run that ``band_pass`` is
-the test of the bin in stage 5. The mask replaces ``valid[5]`` only at the gate that feeds ``valid[6]``
-alone, since the stall that also clears ``valid[6]`` is the slowest path of the lane.
-
-Every flop of the change is a plain flop with a load enable, and none has a clock gate. Spare flops and
-gates can then be wired in the metal layers, whereas a clock gate would need a new branch of the clock tree.
-Synthesis uses only the kit's flop without a set pin, so it builds bit 7 of ``band`` and of ``set_band``,
-which reset to 1, as a flop that resets to 0 and holds the complement. With the base's synthesis, the
-patched copy gives 49,980 cells and 7,138 registers, against 49,795 cells and 7,119 registers from the
-frozen RTL: 19 flops and 166 other cells, which the layout builds from 171 spares, buffers among them (record 12). The
-assertion ``band_masks_bin`` in
-``spd_coherence`` checks in every bench run that no bin outside the band reaches stage 6.
+output slot. Its issue and its bank reads still take place, so a pass never takes longer than without the
+mask, and it is shorter where a dropped bin would have waited for the output slot. The test is made a stage
+ahead and the mask replaces ``valid[5]`` only at the input of ``valid[6]``, because the stall that also
+clears ``valid[6]`` is the slowest path of the lane. The behaviour at the ports is that of the ECO of
+release 1.2, which the same bench runs and cases judge. The assertions ``band_pass_follows_bin`` and
+``band_masks_bin`` in ``spd_coherence`` check in every bench run that ``band_pass`` is the test of the bin
+in stage 5 and that no bin outside the band reaches stage 6.

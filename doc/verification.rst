@@ -286,6 +286,16 @@ A failing assertion reports its label and fails the run.
    * - ``dropped_clock_follows_drop``
      - ``spd_regfile``
      - the dropped-frame counter is clocked only for a drop or a write of ``DROPPED``
+   * - ``group_clock_follows_work``
+     - ``spd_zoom``
+     - each of the 15 register groups behind the zoom unit's gate is clocked only in reset or in a cycle in
+       which it loads or is cleared by ``step_clear`` (a copying stage: in the cycles after its source loads)
+   * - ``group_work_finds_gate_open``
+     - ``spd_zoom``
+     - each group's load or clear finds both its own gate and the unit's gate open
+   * - ``step_clock_follows_start``
+     - ``spd_zoom``
+     - the step settings are clocked only in reset or by ``step_start``
    * - ``gate_open_in_reset``
      - ``spd_clock_gate``
      - every clock gate is open in every cycle of reset
@@ -309,8 +319,13 @@ which also fails the run.
 names the mutant, its draws, the bench runs and the assertion that must fire. The replay passes when the
 unpatched RTL passes every named run and each patched copy fails every run it names with its assertion. A
 patch that does not apply, a patched copy that passes, or one that fails without its assertion fails the
-replay. The thirteen patches cover every power-only survivor of the three draws, and the replay takes about
-18 s. The patches change a module, not one instance, so a change in the clock gate wrapper reaches every gate.
+replay. Thirteen patches cover every power-only survivor of the three draws of release 1.0. Release 1.3 adds
+seven for the zoom unit's group gates (a group enable held open, each group's pin held open, the step gate
+held open, ``step_clear`` left out of the comb and integrator enables, a term left out of a copying stage's
+enable) and two for the band mask, 22 in all, and the replay takes about 70 s. The two enables without
+``step_clear`` also fail the bench in four states, because the groups then never leave their unknown
+power-up state. From a random start state (``--two-state=random:N``), ``one_lane`` passes with either of
+them and ``sweep3`` catches only the comb's, so the integrators' clear term rests on the assertion. The patches change a module, not one instance, so a change in the clock gate wrapper reaches every gate.
 
 The project's own checks
 ------------------------
@@ -357,20 +372,27 @@ The project's own checks
        runs in the simulator with its assertion, and the unpatched RTL passes them
      - a patch that holds the BIST bus gate open, which no assertion watches (the patched copy passes), and a
        patch that no longer applies
+   * - ``make spare-resets``
+     - every spare flop's reset traces back through buffers and inverter pairs to the synchronized core reset
+     - the final layout with one spare flop's reset moved onto a tie-high net (``make spare-resets-selftest``),
+       and release 1.2's layout, whose eight spare flops on tied-off resets it lists
+   * - ``make power-breakdown``
+     - sign-off's instance power summed by unit and by cell kind, to the total of the report
+     - a table with a row removed, an unparsable row, an instance of no unit, a missing column, and a repair
+       buffer on a clock net (``make power-breakdown-selftest``)
+   * - ``make clock-edges``
+     - the share of flop clock edges that the gates remove, per unit, in the workload dump of ``make power``
+     - a dump without its window's end and a dump with a clock pin unknown (``make clock-edges-selftest``)
 
-Band mask ECO
--------------
+Band mask
+---------
 
-The band mask (design specification, section Band mask (ECO)) is verified on a copy of the frozen sources
-with the ECO's patches applied, which ``make eco-sources`` writes to ``build/spd_eco/src``. The patches
-change the RTL, the reference model, the case generator and the bench, and the ECO's own cases are added
-beside the locked ones. The locked cases and the frozen bench stay as they are.
-
-Each ECO case holds its band limit in a file of its own, ``NAME.band.hex``, with one word for each step, so
-that the settings file keeps its layout. A case without one runs with 128, which passes every bin as the
-base does. Every case has two lanes at R = 8 and one frame, with the open coherence settings (``FRACTION``,
-``THRESHOLD`` and ``FLOOR`` at 0) and an input in which every bin of both lanes passes without the band, so
-each edge of the band has passing bins on both sides.
+The band mask (design specification, section Band mask) is judged by the locked bench and its band cases.
+Each band case holds its band limit in a file of its own, ``NAME.band.hex``, with one word for each step,
+so that the settings file keeps its layout. A case without one runs with 128, which passes every bin. Every
+case has two lanes at R = 8 and one frame, with the open coherence settings (``FRACTION``, ``THRESHOLD`` and
+``FLOOR`` at 0) and an input in which every bin of both lanes passes without the band, so each edge of the
+band has passing bins on both sides.
 
 .. list-table::
    :header-rows: 1
@@ -403,72 +425,20 @@ The bench reads the band file with each case, writes ``BAND`` before the sweep a
 from 0x0A leave it alone. It then runs the band cases: the five single-step cases from one reset with random
 backpressure on the records, then ``band_step``, in which ``BAND`` is written 1,200 cycles into step 0, while
 the lanes still collect that step's frame, and again during the last step, where the write must change
-nothing. It ends with a core reset, after which ``BAND`` must read 128. In the ECO's coherence test, the
-assertion ``band_masks_bin`` holds that no bin outside the band reaches stage 6, and
-``band_pass_follows_bin`` that the test made a stage ahead is that of the bin in stage 5.
+nothing. It ends with a core reset, after which ``BAND`` must read 128. The assertion ``band_masks_bin``
+holds that no bin outside the band reaches stage 6, and ``band_pass_follows_bin`` that the test made a stage
+ahead is that of the bin in stage 5. The replay cases ``band_mask_dropped`` and ``band_pass_wrong_stage``
+show each fire.
 
-The band cases run inside ``regs``, since the bench may hold twelve runs and the ECO's design files
-(``eco/design_eco.json`` at 7.52 ns and ``eco/design_eco_150.json`` at 6.66 ns) keep all twelve of the
-base's runs. Each run there names the copy's cases with ``+cases=build/spd_eco/src/tests/cases``.
+In release 1.2 the mask was a metal-only ECO, verified on a patched copy of the frozen sources (runs/,
+records 12 and 13, at commit ``76f8dd1``). From release 1.3 the bench, the cases and the model carry it
+directly, and ``make model`` regenerates every locked case, the band cases among them, byte for byte.
 
-The commands below were run on the patch set while it was written, with the band cases in a run of their
-own; the release runs (runs/, record 13) give the figures of the final patch set.
+Reference model
+---------------
 
-.. list-table::
-   :header-rows: 1
-
-   * - Command
-     - Result
-   * - ``make eco-model``
-     - 144 model self-checks passed; the copy holds the 39 locked case files unchanged, and the patched
-       generator gives every locked case byte for byte and the 24 files of the ECO's cases exactly
-   * - ``make eco-bench``
-     - the band cases and ``regs`` in the simulator at 6.66 and 7.52 ns, from the copy: BENCH PASS each
-   * - ``make eco-bench-selftest``
-     - the same runs of the patched bench on the frozen RTL: all fail, on the readback of 0x0A and on the
-       records of ``band_0``, ``band_90``, ``band_127`` and ``band_step``
-   * - ``signoff run signoff/spd_150_eco.toml --only lock,design,bench,coverage -j 4``
-     - lock, design, bench (16 of 16 items) and coverage passed, 100% of lines and branches
-   * - ``make four-state FILE_LIST=build/spd_eco/files.f CHECKS_DIR=build/spd_eco/checks``
-     - the copy's RTL from power-up: no control output unknown after both resets
-   * - ``signoff run signoff/spd_150_eco.toml --only mutants -j 4``
-     - the default draw passed, 28 of 30 and 16 of 20 in control logic; the one mutant drawn in the ECO's
-       logic (the decode of 0x0A in ``band_write`` stuck at 1) was caught
-
-Three other bad inputs were seen to fail. A copy of the ECO's RTL whose ``set_band`` follows ``BAND`` in
-every cycle, as if the write took effect at once, fails only ``band_step``, whose step 0 then gives 13
-records a lane. A copy without the mask at stage 6 fails the band cases on ``band_masks_bin``. A patch whose
-first hunk no longer matches the frozen file stops ``make eco-sources`` with its name and a .rej file in the
-copy.
-
-The release runs of release 1.2 (runs/, record 13) ran the ECO configurations' whole sign-off on the
-changed layout: the bench, coverage and the default mutant draw on the patched copy, ``equiv`` and ``rtl``
-against the patched copy's netlist and RTL, gate-level simulation of the changed layout's netlist, and
-``frozen``. The project's own checks of the changed layout (``make eco-signoff-150``, ``make
-eco-signoff-133``) are the base's power, drop, scan shift, four-state reset, TopMetal2, clock-tree and cell
-checks, run on the changed layout with the patched copy's RTL and bench. The checks of a check against a
-bad input ran on the base, whose scripts are the same.
-
-The scan shift check counts the spare flops apart: they are scan flops with their scan pins tied low and
-stay off the chains (design specification, Spare cells). The ECO's 19 flops are spare flops, so the
-chains, and with them the scan test, do not reach them.
-
-Changing the ECO
-~~~~~~~~~~~~~~~~
-
-To change the ECO, edit the copy and run ``make eco-refresh``. It writes one patch for each changed file
-into ``eco/patches/`` and takes the copy's new case files into ``eco/files/tests/cases/``. The copy's
-generator, ``python3 build/spd_eco/src/model/gen_cases.py``, writes every case into the copy's own
-``tests/cases/``. The patches must apply without fuzz, so a change of the frozen bench under one of their
-hunks stops ``make eco-sources`` with the patch's name. The copy then holds every patch that applied and
-a .rej file for each hunk that did not. Merge those hunks by hand, delete the .rej files and run
-``make eco-refresh``. The bench patch keeps to nine hunks for this reason: the band tasks stand in one
-block, and the rest are a few lines each at the case loader, the register map, the register test and the
-run list.
-
-What was not run
-~~~~~~~~~~~~~~~~
-
-The mutant draws of other seeds, ``make mutant-replay`` and the long average were not run on the ECO's
-RTL. Gate-level simulation, ``rtl``, ``equiv`` and the layout checks ran on the changed layout in the
-release runs (runs/, record 13).
+``model.write_register`` limits ``OFFSETS``, ``DECIM`` and ``FRAMES`` on the whole 32-bit written word, as
+the register file does (0x25 written to ``OFFSETS`` gives 16). Until release 1.3 it masked the field first
+and gave 5. The test ``test_register_limit_compares_whole_word`` has 18 cases on both sides of each limit,
+and ten of them failed on the old function. No case changed with the fix: ``make model`` regenerates every
+case byte for byte.
