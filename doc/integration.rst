@@ -12,15 +12,16 @@ specification, section Speed grades). The layout is built for the 150 MHz grade,
 that grade, with ``clk`` at 6.66 ns. A chip that runs the block at 133 MHz uses the same views with ``clk``
 at 7.52 ns.
 
-Release 1.2 delivers the changed layout of the band mask ECO, which adds the register ``BAND`` on the
-base's spare cells in the metal layers only (interface specification, section Band mask). Its outline,
-pins, cells and places are those of the base. ``make eco-handoff`` collects its delivery into
-``build/spd_eco/handoff/`` with the rules below, from the changed layout and its 150 MHz sign-off report
-(``signoff/spd_150_eco.toml``); ``make handoff`` still collects the base's. Release 1.2's own hand-off
-figures are in runs/, record 13.
+Release 1.3 is an all-layer spin of the same outline and pins. It holds the band mask (register ``BAND``,
+interface specification, section Band mask) in the RTL and gates the zoom units' register groups, which
+lowers the workload power. ``make handoff`` collects its delivery into ``build/spd/handoff/`` with the rules
+below, from the layout and its 150 MHz sign-off report. Release 1.3's own hand-off figures are in runs/,
+record 15, and release 1.2's, of the band mask ECO's changed layout, in record 13.
 
 Every figure below comes from the sign-off and hand-off runs of release 1.1 (runs/, record 10), made on the
-layout built for the 150 MHz grade at commit ``bfe2a52``, unless a row says otherwise. The sign-off
+layout built for the 150 MHz grade at commit ``bfe2a52``, unless a row says otherwise. The outline, the pins,
+the supply straps and the constraints are unchanged since, and the timing and power figures of later
+releases are in their records. The sign-off
 run judged that layout with the 150 MHz grade's configuration (``signoff/spd_150.toml``) and ended with
 ``SIGNOFF PASS``, and ``make handoff handoff-selftest`` followed. The session logs stand under
 ``build/spd/views/work/`` and ``build/spd/handoff_checks/`` of that run.
