@@ -1,36 +1,36 @@
 name,figure,value
 spd,bench_frame_cycles,4898
-spd,bench_window_from_ns,7414.1
-spd,bench_window_to_ns,253808
-spd,cell_area_um2,949249
+spd,bench_window_from_ns,7714.1
+spd,bench_window_to_ns,254108
+spd,cell_area_um2,950348
 spd,core_area_um2,2.9635e+06
 spd,die_area_um2,3.04078e+06
 spd,excepted_endpoints,348
 spd,exceptions,24
-spd,hold_slack_ns,0.054553
+spd,hold_slack_ns,0.094276
 spd,max_delays_ns,7.52
 spd,period_ns,7.52
-spd,power_mw,41.8486
-spd,setup_slack_ns,0.936066
-spd,synth_cells,49787
-spd,timed_endpoints,67084
-spd,wire_length_um,4.24832e+06
+spd,power_mw,36.7847
+spd,setup_slack_ns,1.00346
+spd,synth_cells,50041
+spd,timed_endpoints,67596
+spd,wire_length_um,4.29865e+06
 spd_150,bench_frame_cycles,4898
-spd_150,bench_window_from_ns,6874.1
-spd_150,bench_window_to_ns,225095
-spd_150,cell_area_um2,949249
+spd_150,bench_window_from_ns,7154.1
+spd_150,bench_window_to_ns,225374
+spd_150,cell_area_um2,950348
 spd_150,core_area_um2,2.9635e+06
 spd_150,die_area_um2,3.04078e+06
 spd_150,excepted_endpoints,348
 spd_150,exceptions,24
-spd_150,hold_slack_ns,0.054553
+spd_150,hold_slack_ns,0.094276
 spd_150,max_delays_ns,6.66
 spd_150,period_ns,6.66
-spd_150,power_mw,47.1747
-spd_150,setup_slack_ns,0.076066
-spd_150,synth_cells,49787
-spd_150,timed_endpoints,67084
-spd_150,wire_length_um,4.24832e+06
+spd_150,power_mw,41.4631
+spd_150,setup_slack_ns,0.143457
+spd_150,synth_cells,50041
+spd_150,timed_endpoints,67596
+spd_150,wire_length_um,4.29865e+06
 spd_150_eco,bench_frame_cycles,4898
 spd_150_eco,bench_window_from_ns,7154.1
 spd_150_eco,bench_window_to_ns,225374
