@@ -55,7 +55,10 @@ Coverage
 Lines and branches are counted by the sign-off command over all runs. The saturating branches of the
 accumulate unit, the 20-bit product limit, the 16-bit butterfly limit and the saturation of the dropped-frame
 counter are excluded, each with its derivation in ``signoff/spd.toml``. With the exclusions, the whole
-sign-off run recorded in runs/ gave 100% of lines and branches.
+sign-off runs up to release 1.2 gave 100% of lines and branches. On release 1.3's RTL they give 100% of lines
+and 99.8% of branches (runs/, record 15). The branch missed is the hold branch of the zoom unit's
+``decim_count`` (``else if (start)`` without a load), which its group gate no longer clocks, since the gate
+opens only for ``start`` or ``step_clear``.
 
 The 150 MHz grade
 -----------------

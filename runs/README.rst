@@ -170,3 +170,21 @@ record says otherwise, with ``clk`` at 7.52 ns up to record 08 and at 6.66 ns fr
      - not recorded
      - 0
      - 949,250
+   * - 14_power_spin
+     - 2b79d4c, 930919c
+     - GDS, sign-off power runs of each change
+     - +0.143 (150 MHz)
+     - 0
+     - +0.094
+     - not recorded
+     - 0
+     - 950,348
+   * - 15_release_1_3
+     - 28d685d
+     - SIGNOFF PASS (release), both grades, hand-off
+     - +0.143 (150 MHz), +1.003 (133 MHz)
+     - 0
+     - +0.094
+     - not recorded
+     - 0
+     - 950,348
