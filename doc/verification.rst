@@ -445,3 +445,12 @@ the register file does (0x25 written to ``OFFSETS`` gives 16). Until release 1.3
 and gave 5. The test ``test_register_limit_compares_whole_word`` has 18 cases on both sides of each limit,
 and ten of them failed on the old function. No case changed with the fix: ``make model`` regenerates every
 case byte for byte.
+
+What was not run
+----------------
+
+On release 1.3's RTL the sign-off runs drew the default mutants only (28 of 30, and 15 of 20 in control
+logic, at both grades). The draws of ``--seed 2`` and ``--seed 3`` were last run on release 1.2's RTL. The
+long average was not run again. The default draw's survivors include ``u_zoom.delay1[79]`` inverted (bit 23
+of a comb delay), which no bench run detects and which was not traced further, and ``u_lane.start`` stuck
+at 1 for ``band_q``, which reloads the value that the sequencer holds for the whole step.
