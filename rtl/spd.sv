@@ -1,7 +1,8 @@
 // Luzonite-SPD top level
 
 module spd #(
-    parameter int LANES = 2
+    parameter int LANES = 2,
+    parameter bit IDLE_GATES = (LANES == 1)
 ) (
     input  logic        clk,
     input  logic        rst_n,
@@ -143,7 +144,7 @@ module spd #(
         .held_rdata (held_rdata)
     );
 
-    spd_regfile #(.LANES(LANES)) u_regfile (
+    spd_regfile #(.LANES(LANES), .IDLE_GATES(IDLE_GATES)) u_regfile (
         .clk             (clk),
         .rst_n           (core_rst_n),
         .scan_en         (scan_en),
@@ -170,7 +171,7 @@ module spd #(
         .offset_table    (offset_table)
     );
 
-    spd_sequencer #(.LANES(LANES)) u_sequencer (
+    spd_sequencer #(.LANES(LANES), .IDLE_GATES(IDLE_GATES)) u_sequencer (
         .clk             (clk),
         .rst_n           (core_rst_n),
         .scan_en         (scan_en),
@@ -206,9 +207,10 @@ module spd #(
     );
 
     // Input stage
-    spd_input u_input (
+    spd_input #(.IDLE_GATES(IDLE_GATES)) u_input (
         .clk            (clk),
         .rst_n          (core_rst_n),
+        .scan_en        (scan_en),
         .phase_a_tdata  (phase_a_tdata),
         .phase_a_tvalid (phase_a_tvalid),
         .phase_a_tready (phase_a_tready),
@@ -276,7 +278,7 @@ module spd #(
     end
 
     // Record output
-    spd_records #(.LANES(LANES)) u_records (
+    spd_records #(.LANES(LANES), .IDLE_GATES(IDLE_GATES)) u_records (
         .clk          (clk),
         .rst_n        (core_rst_n),
         .scan_en      (scan_en),
@@ -291,7 +293,7 @@ module spd #(
     );
 
     // Memory BIST bus
-    spd_mbist #(.LANES(LANES)) u_mbist (
+    spd_mbist #(.LANES(LANES), .IDLE_GATES(IDLE_GATES)) u_mbist (
         .clk          (clk),
         .rst_n        (core_rst_n),
         .scan_en      (scan_en),

@@ -1,7 +1,8 @@
 // Memory BIST bus
 
 module spd_mbist #(
-    parameter int LANES = 2
+    parameter int LANES = 2,
+    parameter bit IDLE_GATES = 1'b0
 ) (
     input  logic                 clk,
     input  logic                 rst_n,
@@ -49,15 +50,52 @@ module spd_mbist #(
     logic             rdata_clk;
     logic [63:0]      lane_word [LANES];
     logic [15:0]      pattern;
+    logic             control_clk;
+
+    // Clock of the BIST control after the first copy of mbist_en. With IDLE_GATES it runs only while a copy
+    // is high or a read is in flight. The first copy stays on the free-running clock, so that no gate
+    // enable comes from the port.
+    if (IDLE_GATES) begin : g_control_gate
+        logic control_enable;
+        logic control_work;
+
+        assign control_enable = enable_copy1 | enable_copy2 | enable_copy3 | read_busy | read_selected | mbist_rvalid;
+
+        spd_clock_gate u_gate (
+            .clk         (clk),
+            .rst_n       (rst_n),
+            .enable      (control_enable),
+            .test_enable (scan_en),
+            .gated_clk   (control_clk)
+        );
+
+        // Check both ways: no edge without BIST mode or a read in flight, and either finds the gate open
+        assign control_work = enable_copy1 | enable_copy2 | enable_copy3 | (|bist_men) | bist_wen | read_request
+                            | read_busy | read_issued | read_captured | (|lane_read) | read_selected | mbist_rvalid;
+
+        control_clock_follows_work: assert property (@(posedge control_clk) disable iff (rst_n !== 1'b1 || scan_en)
+            (!rst_n | control_work) !== 1'b0);
+
+        control_work_finds_gate_open: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || scan_en)
+            control_work |-> control_enable);
+    end else begin : g_free_clock
+        assign control_clk = clk;
+    end
 
     // Delayed copies of mbist_en, with A_BIST_EN from the second
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             enable_copy1 <= 1'b0;
+        end else begin
+            enable_copy1 <= mbist_en;
+        end
+    end
+
+    always_ff @(posedge control_clk or negedge rst_n) begin
+        if (!rst_n) begin
             enable_copy2 <= 1'b0;
             enable_copy3 <= 1'b0;
         end else begin
-            enable_copy1 <= mbist_en;
             enable_copy2 <= enable_copy1;
             enable_copy3 <= enable_copy2;
         end
@@ -77,7 +115,7 @@ module spd_mbist #(
     assign mbist_rise = enable_copy1 & ~enable_copy2;
 
     // Per-memory strobes, registered at the edge
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge control_clk or negedge rst_n) begin
         if (!rst_n) begin
             bist_men <= '0;
             bist_wen <= 1'b0;
@@ -89,7 +127,7 @@ module spd_mbist #(
                                     & ((mbist_wen & mbist_all) | (mbist_sel == 3'(memory)));
             end
             bist_wen <= enable_copy1 & mbist_wen;
-            read_request <= enable_copy1 & mbist_ren & ~mbist_wen & (32'(mbist_sel) < MEMORIES);
+            read_request <= enable_copy1 & mbist_ren & ~mbist_wen;
             read_busy <= (enable_copy1 & mbist_ren & ~mbist_wen) | read_request | read_issued;
         end
     end
@@ -127,7 +165,7 @@ module spd_mbist #(
     assign bist_din = {4{pattern}};
 
     // Read pipeline: SRAM access, capture register, lane mux, output mux
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge control_clk or negedge rst_n) begin
         if (!rst_n) begin
             read_issued <= 1'b0;
             read_captured <= 1'b0;
@@ -173,8 +211,21 @@ module spd_mbist #(
         .gated_clk   (rdata_clk)
     );
 
-    always_ff @(posedge rdata_clk) begin
-        mbist_rdata <= lane_word[select_lane];
+    if (LANES == 1) begin : g_absent
+        logic select_absent;
+
+        // Flag a select that names no memory, so that its read returns zero in the usual cycle
+        always_ff @(posedge select_clk) begin
+            select_absent <= 32'(select_captured) >= MEMORIES;
+        end
+
+        always_ff @(posedge rdata_clk) begin
+            mbist_rdata <= select_absent ? '0 : lane_word[0];
+        end
+    end else begin : g_present
+        always_ff @(posedge rdata_clk) begin
+            mbist_rdata <= lane_word[select_lane];
+        end
     end
 
 endmodule

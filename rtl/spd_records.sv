@@ -1,7 +1,8 @@
 // Record buffer and output arbiter
 
 module spd_records #(
-    parameter int LANES = 2
+    parameter int LANES = 2,
+    parameter bit IDLE_GATES = 1'b0
 ) (
     input  logic                 clk,
     input  logic                 rst_n,
@@ -17,15 +18,16 @@ module spd_records #(
 );
 
     localparam int LANE_BITS = (LANES > 2) ? 2 : 1;
+    localparam int ENTRIES = 2 ** LANE_BITS;
 
     logic [LANES-1:0] push;
-    logic [LANES-1:0] pop;
+    logic [ENTRIES-1:0] pop;
     logic [1:0]       fill [LANES];
     logic [1:0]       fill_next [LANES];
     logic [LANES-1:0] write_slot;
     logic [LANES-1:0] read_slot;
     logic [LANES-1:0] waiting;
-    logic [127:0]     head [LANES];
+    logic [127:0]     head [ENTRIES];
     logic [LANES-1:0] slot_enable [2];
     logic [LANES-1:0] slot_clk [2];
     logic [127:0]     slot_word [LANES][2];
@@ -43,6 +45,41 @@ module spd_records #(
     logic                 holding;
     logic                 holding_next;
     logic                 beat_clk;
+    logic                 control_clk;
+
+    // Clock of the buffer control and the arbiter. With IDLE_GATES it runs only while a record is offered,
+    // held or sent. Without holding, the buffers are empty and no beat is valid, so every flop holds.
+    if (IDLE_GATES) begin : g_control_gate
+        logic control_enable;
+        logic control_work;
+
+        assign control_enable = holding | (|record_valid) | (|record_ready);
+
+        spd_clock_gate u_gate (
+            .clk         (clk),
+            .rst_n       (rst_n),
+            .enable      (control_enable),
+            .test_enable (scan_en),
+            .gated_clk   (control_clk)
+        );
+
+        // Check both ways: no edge without a record offered, buffered or on the port, and each of these
+        // finds the gate open
+        always_comb begin
+            control_work = spur_tvalid | second_beat | (|record_valid) | (|record_ready);
+            for (int lane = 0; lane < LANES; lane++) begin
+                control_work = control_work | (fill[lane] != 2'd0) | slot_enable[0][lane] | slot_enable[1][lane];
+            end
+        end
+
+        control_clock_follows_work: assert property (@(posedge control_clk) disable iff (rst_n !== 1'b1 || scan_en)
+            (!rst_n | control_work) !== 1'b0);
+
+        control_work_finds_gate_open: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || scan_en)
+            control_work |-> control_enable);
+    end else begin : g_free_clock
+        assign control_clk = clk;
+    end
 
     // Lane side: ready is raised a cycle after valid, so each slot's gate opens only for a hand-over
     for (genvar lane = 0; lane < LANES; lane++) begin : g_buffer
@@ -51,7 +88,7 @@ module spd_records #(
         assign head[lane] = slot_word[lane][read_slot[lane]];
         assign fill_next[lane] = fill[lane] + 2'(push[lane]) - 2'(pop[lane]);
 
-        always_ff @(posedge clk or negedge rst_n) begin
+        always_ff @(posedge control_clk or negedge rst_n) begin
             if (!rst_n) begin
                 fill[lane] <= '0;
                 write_slot[lane] <= 1'b0;
@@ -90,7 +127,15 @@ module spd_records #(
         end
     end
 
-    // Round-robin pick, starting after the lane granted last
+    // Give every value of a lane index a head word, so that the one-bit index of one lane stays in range.
+    // The entries past the last lane read zero and are never picked.
+    for (genvar entry = LANES; entry < ENTRIES; entry++) begin : g_no_lane
+        assign head[entry] = '0;
+    end
+
+    // Round-robin pick, starting after the lane granted last. The index into waiting stays below LANES,
+    // since last_grant is unsigned and the sum is taken modulo LANES. The index is left uncast, because a
+    // cast to LANE_BITS changes the two-lane netlist.
     always_comb begin
         pick = last_grant;
         pick_valid = 1'b0;
@@ -123,7 +168,7 @@ module spd_records #(
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge control_clk or negedge rst_n) begin
         if (!rst_n) begin
             spur_tvalid <= 1'b0;
             second_beat <= 1'b0;
@@ -165,5 +210,10 @@ module spd_records #(
     end
 
     assign empty = ~holding;
+
+    // Check that the grant names a lane. The pick is either last_grant or a lane number modulo LANES, grant
+    // and last_grant load only the pick, and last_grant resets to the last lane.
+    grant_names_lane: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+        (32'(grant) < LANES) && (32'(last_grant) < LANES) && (!pick_valid || 32'(pick) < LANES));
 
 endmodule

@@ -1,7 +1,8 @@
 // Register file
 
 module spd_regfile #(
-    parameter int LANES = 2
+    parameter int LANES = 2,
+    parameter bit IDLE_GATES = 1'b0
 ) (
     input  logic              clk,
     input  logic              rst_n,
@@ -29,7 +30,8 @@ module spd_regfile #(
     output logic [16*32-1:0]  offset_table
 );
 
-    localparam logic [31:0] ID_VALUE = 32'h5350_4401;
+    // Bit 4 of the identifier marks the one-lane block
+    localparam logic [31:0] ID_VALUE = (LANES == 1) ? 32'h5350_4411 : 32'h5350_4401;
 
     localparam logic [7:0] ADDR_ID        = 8'h00;
     localparam logic [7:0] ADDR_CTRL      = 8'h01;
@@ -78,6 +80,7 @@ module spd_regfile #(
     logic dropped_clk;
     logic [15:0] dropped;
     logic [31:0] table_word [16];
+    logic control_clk;
 
     // Synchronize the request level
     spd_sync #(.WIDTH(1)) u_sync_req (
@@ -87,8 +90,41 @@ module spd_regfile #(
         .sync_out (req_sync)
     );
 
+    // Clock of the access pipeline, strobes and status flags. With IDLE_GATES it runs only while a request
+    // level moves through the pipeline, the acknowledge falls, or a status event arrives. The enable is
+    // combinational from flops, and the sequencer's done and abort terms reach the gate within the cycle.
+    if (IDLE_GATES) begin : g_control_gate
+        logic control_enable;
+        logic control_work;
+
+        assign control_enable = (req_sync ^ req_seen) | capture | access | commit | (ack_level & ~req_sync)
+                              | done_set | mbist_abort_set | (|frame_dropped) | (|drop_event);
+
+        spd_clock_gate u_gate (
+            .clk         (clk),
+            .rst_n       (rst_n),
+            .enable      (control_enable),
+            .test_enable (scan_en),
+            .gated_clk   (control_clk)
+        );
+
+        // Check both ways: no edge unless one of these flops is due to change, and every change finds the
+        // gate open. A strobe or a status clear is set only together with commit.
+        assign control_work = (req_sync != req_seen) | capture | access | commit | (|write_enable) | write_dropped
+                            | (|clear_status) | sweep_start | sweep_abort | (ack_level & !req_sync) | done_set
+                            | mbist_abort_set | (|frame_dropped) | (|drop_event) | dropped_enable;
+
+        control_clock_follows_work: assert property (@(posedge control_clk) disable iff (rst_n !== 1'b1 || scan_en)
+            (!rst_n | control_work) !== 1'b0);
+
+        control_work_finds_gate_open: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || scan_en)
+            control_work |-> control_enable);
+    end else begin : g_free_clock
+        assign control_clk = clk;
+    end
+
     // Access pipeline: capture the held words, read, then write and acknowledge
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge control_clk or negedge rst_n) begin
         if (!rst_n) begin
             req_seen <= 1'b0;
             capture <= 1'b0;
@@ -122,7 +158,7 @@ module spd_regfile #(
     // Decode the write strobes a cycle ahead of the registers
     assign write_access = access & command_we;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge control_clk or negedge rst_n) begin
         if (!rst_n) begin
             write_enable <= '0;
             write_dropped <= 1'b0;
@@ -263,7 +299,7 @@ module spd_regfile #(
     end
 
     // Status flags: a hardware set wins over a clear in the same cycle
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge control_clk or negedge rst_n) begin
         if (!rst_n) begin
             status_done <= 1'b0;
             status_mbist_abort <= 1'b0;

@@ -1,7 +1,8 @@
 // Sweep sequencer
 
 module spd_sequencer #(
-    parameter int LANES = 2
+    parameter int LANES = 2,
+    parameter bit IDLE_GATES = 1'b0
 ) (
     input  logic              clk,
     input  logic              rst_n,
@@ -55,6 +56,7 @@ module spd_sequencer #(
     logic latch_enable;
     logic settings_clk;
     logic [5:0] next_base;
+    logic control_clk;
 
     // Stop requests only matter during a sweep
     assign stop = busy & (sweep_abort | mbist_rise);
@@ -100,8 +102,36 @@ module spd_sequencer #(
         end
     end
 
+    // Clock of the sweep control. With IDLE_GATES it runs only during a sweep and for its start strobe, since
+    // outside a sweep the state stays IDLE and the other flops hold.
+    if (IDLE_GATES) begin : g_control_gate
+        logic control_enable;
+        logic control_work;
+
+        assign control_enable = busy | sweep_start;
+
+        spd_clock_gate u_gate (
+            .clk         (clk),
+            .rst_n       (rst_n),
+            .enable      (control_enable),
+            .test_enable (scan_en),
+            .gated_clk   (control_clk)
+        );
+
+        // Check both ways: no edge without a sweep or its start, and a sweep or start finds the gate open
+        assign control_work = (state != IDLE) | sweep_start | latch_enable | step_start | lane_abort;
+
+        control_clock_follows_work: assert property (@(posedge control_clk) disable iff (rst_n !== 1'b1 || scan_en)
+            (!rst_n | control_work) !== 1'b0);
+
+        control_work_finds_gate_open: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || scan_en)
+            control_work |-> control_enable);
+    end else begin : g_free_clock
+        assign control_clk = clk;
+    end
+
     // Sweep control
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge control_clk or negedge rst_n) begin
         if (!rst_n) begin
             state <= IDLE;
             busy <= 1'b0;
