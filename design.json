@@ -54,6 +54,9 @@
       "tb/spd_tb.sv"
     ],
     "inc": [],
+    "defines": {
+      "SPD_TB_LANES": 2
+    },
     "data": [
       "tests/cases"
     ],

@@ -105,11 +105,20 @@ def join(a, b):
     return list(zip(a, b))
 
 
-def make_settings(offsets, decimation, frames, fraction, threshold, floor, table):
+def make_settings(offsets, decimation, frames, fraction, threshold, floor, table, lanes=model.LANES):
     settings = model.Settings(offsets=offsets, decimation=decimation, frames=frames,
-                              fraction=fraction, threshold=threshold, floor=floor)
+                              fraction=fraction, threshold=threshold, floor=floor, lanes=lanes)
     settings.offset_table[:len(table)] = table
     return settings
+
+
+def case_name(name, lanes):
+    return name if lanes == model.LANES else f"single_{name}"
+
+
+def split_steps(pairs, settings):
+    count = settings.pairs_per_step()
+    return [pairs[step * count:(step + 1) * count] for step in range(settings.steps())]
 
 
 def banks(settings, inputs):
@@ -130,11 +139,11 @@ def peak_msum(bank):
 
 # Cases
 
-def workload(frames=4):
+def workload(frames=4, lanes=model.LANES):
     decimation = 8
     table = [offset_word(2, 16, 0x3A5C3), offset_word(10, 16, 0x17E29)]
-    settings = make_settings(2, decimation, frames, 0x8000, 3, 0, table)
-    count = settings.pairs_per_step()
+    settings = make_settings(2, decimation, frames, 0x8000, 3, 0, table, lanes)
+    count = settings.steps() * settings.pairs_per_step()
     words = [bin_word(table[0], 21, decimation), bin_word(table[1], Fraction(-373, 10), decimation)]
 
     def make():
@@ -152,12 +161,12 @@ def workload(frames=4):
 
     # Set the floor from the first four frames, at 1/32 of the weaker tone's magnitude sum, and scale it
     # with the frame count, so that the long average needs no extra pass.
-    short = make_settings(2, decimation, 4, 0x8000, 3, 0, table)
-    prefix = list(itertools.islice(make(), short.pairs_per_step()))
-    floor = min(peak_msum(bank) for bank in banks(short, [prefix]).values()) // 32
+    short = make_settings(2, decimation, 4, 0x8000, 3, 0, table, lanes)
+    prefix = split_steps(list(itertools.islice(make(), short.steps() * short.pairs_per_step())), short)
+    floor = min(peak_msum(bank) for bank in banks(short, prefix).values()) // 32
     settings.floor = floor * frames // 4
     settings.threshold = 3 if frames == 4 else frames - frames // 8
-    inputs = [prefix] if frames == 4 else [Stream(make)]
+    inputs = prefix if frames == 4 else [Stream(make)]
 
     def check(records):
         for index, tone_bin in ((0, 21), (1, 219)):
@@ -166,7 +175,7 @@ def workload(frames=4):
             require(tone_bin in [entry["bin"] for entry in found], f"lane {index}: tone bin {tone_bin} missing")
             require(all(entry["frames"] == frames for entry in found), "frames field differs from FRAMES")
 
-    return Case("workload" if frames == 4 else "long_average", settings, inputs, check)
+    return Case(case_name("workload" if frames == 4 else "long_average", lanes), settings, inputs, check)
 
 
 def one_lane():
@@ -201,17 +210,17 @@ def multitone(count, offset, decimation, generator, base, rotation):
     return tones(count, components)
 
 
-def sweep3():
+def sweep3(lanes=model.LANES):
     table = [offset_word(2, 16, 0x5A3C7), offset_word(6, 16, 0x1D2E9), offset_word(5, 16, 0x63A1F)]
-    settings = make_settings(3, 8, 1, 0, 0, 0, table)
+    settings = make_settings(3, 8, 1, 0, 0, 0, table, lanes)
     count = settings.pairs_per_step()
     inputs = []
     for step in range(settings.steps()):
         a = [0] * count
         b = [0] * count
-        lanes = model.lane_indices(settings, step)
-        base = 190 if len(lanes) == 2 else 340
-        for index in lanes:
+        indices = model.lane_indices(settings, step)
+        base = 190 if len(indices) == 2 else 340
+        for index in indices:
             generator = random.Random(30 + index)
             a = add(a, multitone(count, table[index], 8, random.Random(generator.random()), base, 0))
             b = add(b, multitone(count, table[index], 8, random.Random(generator.random()), base * 9 // 10,
@@ -223,43 +232,44 @@ def sweep3():
             found = lane_records(records, index)
             require([entry["bin"] for entry in found] == list(range(256)), f"entry {index}: not every bin passes")
 
-    return Case("sweep3", settings, inputs, check)
+    return Case(case_name("sweep3", lanes), settings, inputs, check)
 
 
-def silent_zero():
+def silent_zero(lanes=model.LANES):
     table = [offset_word(6, 16, 0x11111), offset_word(14, 16, 0x22222)]
-    settings = make_settings(2, 8, 2, 0x8000, 1, 0, table)
-    inputs = [[(0, 0)] * settings.pairs_per_step()]
+    settings = make_settings(2, 8, 2, 0x8000, 1, 0, table, lanes)
+    inputs = [[(0, 0)] * settings.pairs_per_step() for _ in range(settings.steps())]
 
     def check(records):
         require(not any(records), "a silent input gave records")
 
-    return Case("silent_zero", settings, inputs, check)
+    return Case(case_name("silent_zero", lanes), settings, inputs, check)
 
 
-def silent_noise():
+def silent_noise(lanes=model.LANES):
     table = [offset_word(10, 16, 0x3C5A1), offset_word(14, 16, 0x0E4F3)]
-    settings = make_settings(2, 8, 4, 0x8000, 3, 0, table)
-    count = settings.pairs_per_step()
+    settings = make_settings(2, 8, 4, 0x8000, 3, 0, table, lanes)
+    count = settings.steps() * settings.pairs_per_step()
     generator = random.Random(4)
     a = noise(generator, count, 4000)
     b = noise(generator, count, 4000)
-    inputs = [join(a, b)]
+    inputs = split_steps(join(a, b), settings)
 
     # Set the floor at half the magnitude sum of a spur at -30 dBFS on both channels.
     spur = tones(count, [(bin_word(table[0], 30, 8), 1000, 0)])
-    spur_input = [join(add(a, spur), add(b, spur))]
+    spur_input = split_steps(join(add(a, spur), add(b, spur)), settings)
     settings.floor = banks(settings, spur_input)[0][30][2] // 2
     spur_records = model.run_sweep(settings, spur_input)
     require(30 in [entry["bin"] for entry in lane_records(spur_records, 0)], "the spur does not pass the floor")
-    open_floor = make_settings(2, 8, 4, 0x8000, 3, 0, table)
+    open_floor = make_settings(2, 8, 4, 0x8000, 3, 0, table, lanes)
     unfloored = sum(len(step) for step in model.run_sweep(open_floor, inputs))
-    print(f"  silent_noise: floor {settings.floor}, spur passes, {unfloored} records without the floor")
+    name = case_name("silent_noise", lanes)
+    print(f"  {name}: floor {settings.floor}, spur passes, {unfloored} records without the floor")
 
     def check(records):
         require(not any(records), "independent noise gave records")
 
-    return Case("silent_noise", settings, inputs, check)
+    return Case(name, settings, inputs, check)
 
 
 def fraction_input():
@@ -306,25 +316,25 @@ def smallest():
     return Case("smallest", settings, inputs, check)
 
 
-def threshold():
+def threshold(lanes=model.LANES):
     table = [offset_word(2, 16, 0x31D5B), offset_word(6, 16, 0x0A9E7)]
-    settings = make_settings(2, 8, 4, 0x8000, 4, 0, table)
+    settings = make_settings(2, 8, 4, 0x8000, 4, 0, table, lanes)
     count = settings.pairs_per_step()
     words = [bin_word(table[0], -50, 8), bin_word(table[1], 77, 8)]
     a = tones(count, [(words[0], 12000, 0), (words[1], 10000, 0)])
     b = tones(count, [(words[0], 9000, 0x47000000), (words[1], 11000, 0xA0000000)])
-    inputs = [join(a, b)]
+    inputs = [join(a, b)] * settings.steps()
 
     def check(records):
         for index, tone_bin in ((0, 206), (1, 77)):
             found = {entry["bin"]: entry["count"] for entry in lane_records(records, index)}
             require(found.get(tone_bin) == 4, f"lane {index}: tone bin {tone_bin} without count 4")
 
-    return Case("threshold", settings, inputs, check)
+    return Case(case_name("threshold", lanes), settings, inputs, check)
 
 
-def single_frame(name, decimation, table, positions, amplitudes, seed):
-    settings = make_settings(len(table), decimation, 1, 0x8000, 1, 0, table)
+def single_frame(name, decimation, table, positions, amplitudes, seed, lanes=model.LANES):
+    settings = make_settings(len(table), decimation, 1, 0x8000, 1, 0, table, lanes)
     count = settings.pairs_per_step()
     words = [bin_word(offset, position, decimation) for offset, position in zip(table, positions)]
     generator = random.Random(seed)
@@ -332,7 +342,7 @@ def single_frame(name, decimation, table, positions, amplitudes, seed):
             noise(generator, count, 200))
     b = add(tones(count, [(word, amplitude - 1000, 0x0C000000) for word, amplitude in zip(words, amplitudes)]),
             noise(generator, count, 200))
-    inputs = [join(a, b)]
+    inputs = [join(a, b)] * settings.steps()
     settings.floor = min(peak_msum(bank) for bank in banks(settings, inputs).values()) // 64
     tone_bins = [round(Fraction(position)) % 256 for position in positions]
 
@@ -341,22 +351,22 @@ def single_frame(name, decimation, table, positions, amplitudes, seed):
             found = [entry["bin"] for entry in lane_records(records, index)]
             require(1 <= len(found) <= 20 and tone_bin in found, f"lane {index}: tone bin {tone_bin} missing")
 
-    return Case(name, settings, inputs, check)
+    return Case(case_name(name, lanes), settings, inputs, check)
 
 
 def decim64():
     return single_frame("decim64", 64, [offset_word(21, 128, 0x1F3B5)], [Fraction(21, 4)], [30000], 7)
 
 
-def decim13():
+def decim13(lanes=model.LANES):
     table = [offset_word(3, 26, 0x2A1C3), offset_word(7, 26, 0x1B2D4)]
-    return single_frame("decim13", 13, table, [33, Fraction(-907, 10)], [15000, 12000], 8)
+    return single_frame("decim13", 13, table, [33, Fraction(-907, 10)], [15000, 12000], 8, lanes)
 
 
-def band_input(table):
+def band_input(table, lanes):
     # Every bin of both lanes passes the open coherence settings, so each edge of the band has passing bins
     # on both sides.
-    settings = make_settings(len(table), 8, 1, 0, 0, 0, table)
+    settings = make_settings(len(table), 8, 1, 0, 0, 0, table, lanes)
     count = settings.pairs_per_step()
     inputs = []
     for step in range(settings.steps()):
@@ -375,33 +385,55 @@ def band_input(table):
     return settings, inputs
 
 
-def band_check(table, bands):
+def band_check(table, bands, lanes):
     def check(records):
         for step, band in enumerate(bands):
-            for index in range(model.LANES * step, min(model.LANES * (step + 1), len(table))):
+            for index in range(lanes * step, min(lanes * (step + 1), len(table))):
                 found = [entry["bin"] for entry in lane_records([records[step]], index)]
                 wanted = [k for k in range(model.POINTS) if model.in_band(k, band)]
                 require(found == wanted, f"entry {index}: {len(found)} records, {len(wanted)} bins within BAND {band}")
     return check
 
 
-def band_cases():
+def band_cases(lanes=model.LANES):
     table = [offset_word(2, 16, 0x4B1D3), offset_word(10, 16, 0x27C65)]
-    settings, inputs = band_input(table)
+    settings, inputs = band_input(table, lanes)
     cases = []
     for band in (0, 90, 127, 128, 255):
-        case_settings = make_settings(2, 8, 1, 0, 0, 0, table)
+        case_settings = make_settings(2, 8, 1, 0, 0, 0, table, lanes)
         case_settings.band = band
-        cases.append(Case(f"band_{band}", case_settings, inputs, band_check(table, [band]), bands=[band]))
+        bands = [band] * settings.steps()
+        cases.append(Case(case_name(f"band_{band}", lanes), case_settings, inputs, band_check(table, bands, lanes),
+                          bands=bands))
 
     # BAND written during step 0 takes effect at step 1
     table = [offset_word(6, 16, 0x3E2A7), offset_word(14, 16, 0x1B6D5),
              offset_word(2, 16, 0x52C19), offset_word(10, 16, 0x0F4B3)]
-    settings, inputs = band_input(table)
-    bands = [255, 6]
+    settings, inputs = band_input(table, lanes)
+    bands = [255, 6] if lanes == 2 else [255, 6, 90, 0]
     settings.band = bands[0]
-    cases.append(Case("band_step", settings, inputs, band_check(table, bands), bands=bands))
+    cases.append(Case(case_name("band_step", lanes), settings, inputs, band_check(table, bands, lanes), bands=bands))
     return cases
+
+
+def restart():
+    # Every table entry holds the same offset and every step the same input, so each step gives the same
+    # records at either lane count. The multitone runs near full scale and every bin passes, so a zoom unit
+    # that starts a step from the last step's state changes records through the second windowed sample.
+    word = offset_word(6, 16, 0x2C4E1)
+    settings = make_settings(16, 8, 1, 0, 0, 0, [word] * 16, 1)
+    count = settings.pairs_per_step()
+    generator = random.Random(70)
+    a = multitone(count, word, 8, random.Random(generator.random()), 420, 0)
+    b = multitone(count, word, 8, random.Random(generator.random()), 378, 0x01000000)
+    inputs = [join(a, b)] * settings.steps()
+
+    def check(records):
+        for index in range(16):
+            found = [entry["bin"] for entry in lane_records(records, index)]
+            require(found == list(range(model.POINTS)), f"entry {index}: not every bin passes")
+
+    return Case("single_restart", settings, inputs, check)
 
 
 def standard_cases():
@@ -416,6 +448,17 @@ def standard_cases():
     yield decim64
     yield decim13
     yield from band_cases()
+
+
+def one_lane_cases():
+    yield lambda: workload(lanes=1)
+    yield lambda: sweep3(lanes=1)
+    yield lambda: silent_zero(lanes=1)
+    yield lambda: silent_noise(lanes=1)
+    yield lambda: threshold(lanes=1)
+    yield lambda: decim13(lanes=1)
+    yield from band_cases(lanes=1)
+    yield restart
 
 
 # Files
@@ -512,7 +555,7 @@ def main():
             reference = arguments.out or CASE_FOLDER
             with tempfile.TemporaryDirectory() as scratch:
                 print(f"regenerating the cases to compare with {reference}")
-                generate(Path(scratch), standard_cases())
+                generate(Path(scratch), itertools.chain(standard_cases(), one_lane_cases()))
                 differences = compare(reference, Path(scratch))
             for line in differences:
                 print(f"MISMATCH {line}")
@@ -521,7 +564,7 @@ def main():
 
         folder = arguments.out or CASE_FOLDER
         print(f"writing the cases into {folder}")
-        generate(folder, standard_cases())
+        generate(folder, itertools.chain(standard_cases(), one_lane_cases()))
         return 0
     except CaseError as error:
         print(f"FAILED {error}")

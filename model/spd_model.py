@@ -323,9 +323,10 @@ class Settings:
     floor: int = 0
     offset_table: list = field(default_factory=lambda: [0] * TABLE_ENTRIES)
     band: int = 128
+    lanes: int = LANES
 
     def steps(self):
-        return (self.offsets + LANES - 1) // LANES
+        return (self.offsets + self.lanes - 1) // self.lanes
 
     def pairs_per_step(self):
         return self.frames * POINTS * self.decimation
@@ -381,7 +382,8 @@ def coherence_pass(bank, settings, table_index):
 
 
 def lane_indices(settings, step):
-    return [index for index in range(LANES * step, LANES * step + LANES) if index < settings.offsets]
+    lanes = settings.lanes
+    return [index for index in range(lanes * step, lanes * step + lanes) if index < settings.offsets]
 
 
 def run_sweep(settings, step_pairs, step_bands=None):

@@ -490,3 +490,49 @@ def test_band_latched_per_step():
     assert model.run_sweep(settings, steps, [128, 128]) == model.run_sweep(settings, steps)
     with pytest.raises(ValueError):
         model.run_sweep(settings, steps, [128])
+
+
+# One lane
+
+@pytest.mark.parametrize("offsets", [1, 2, 3, 15, 16])
+def test_steps_by_lane_count(offsets):
+    assert model.Settings(offsets=offsets, lanes=1).steps() == offsets
+    assert model.Settings(offsets=offsets, lanes=2).steps() == (offsets + 1) // 2
+    assert model.Settings(offsets=offsets).steps() == (offsets + 1) // 2
+
+
+def test_one_lane_takes_one_entry_per_step():
+    settings = model.Settings(offsets=5, lanes=1)
+    assert [model.lane_indices(settings, step) for step in range(5)] == [[0], [1], [2], [3], [4]]
+    assert model.lane_indices(settings, 5) == []
+
+
+def test_one_lane_records_match_two_lanes():
+    table = [0x30000000, 0x50000000, 0x70000000]
+    blocks = []
+    for word, position in zip(table, (9, -20, 41)):
+        blocks.append(tone_pairs(2048, (word + position * (1 << 21)) & model.MASK32, 20000, 18000, 0x20000000))
+    mixed = [(a0 + a1 >> 1, b0 + b1 >> 1) for (a0, b0), (a1, b1) in zip(blocks[0], blocks[1])]
+    two = model.Settings(offsets=3, decimation=8, frames=1, fraction=0x4000, lanes=2)
+    one = model.Settings(offsets=3, decimation=8, frames=1, fraction=0x4000, lanes=1)
+    two.offset_table[:3] = one.offset_table[:3] = table
+    two_records = model.run_sweep(two, [mixed, blocks[2]])
+    one_records = model.run_sweep(one, [mixed, mixed, blocks[2]])
+    assert len(one_records) == 3 and len(two_records) == 2
+    assert one_records[0] + one_records[1] == two_records[0]
+    assert one_records[2] == two_records[1]
+    indices = [model.parse_record(beats)["index"] for step in one_records for beats in step]
+    assert indices == sorted(indices) and set(indices) == {0, 1, 2}
+    with pytest.raises(ValueError):
+        model.run_sweep(one, [mixed, blocks[2]])
+
+
+def test_one_lane_band_latched_per_step():
+    settings = model.Settings(offsets=2, decimation=8, frames=1, lanes=1)
+    settings.offset_table[:2] = [0x70000000, 0x70000000]
+    block = tone_pairs(settings.pairs_per_step(), 0x70000000 + 9 * (1 << 21), 20000, 20000)
+    wide, narrow = model.run_sweep(settings, [block, block], [128, 8])
+    assert 9 in {model.parse_record(beats)["bin"] for beats in wide}
+    assert {model.parse_record(beats)["bin"] for beats in narrow} <= set(range(9)) | set(range(248, 256))
+    assert [beats[1] for beats in narrow] == [beats[1] for beats in wide
+                                             if model.distance(model.parse_record(beats)["bin"]) <= 8]
