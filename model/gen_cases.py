@@ -363,6 +363,13 @@ def decim13(lanes=model.LANES):
     return single_frame("decim13", 13, table, [33, Fraction(-907, 10)], [15000, 12000], 8, lanes)
 
 
+def decim17_pair(lanes=model.LANES):
+    # Lane 1 at the smallest decimation whose shift keeps bit 24 of the comb output, so that every comb
+    # delay bit of lane 1 reaches a windowed sample
+    table = [offset_word(21, 128, 0x1F3B5), offset_word(75, 128, 0x2A6C1)]
+    return single_frame("decim17_pair", 17, table, [Fraction(21, 4), 33], [15000, 12000], 9, lanes)
+
+
 def band_input(table, lanes):
     # Every bin of both lanes passes the open coherence settings, so each edge of the band has passing bins
     # on both sides.
@@ -447,6 +454,7 @@ def standard_cases():
     yield threshold
     yield decim64
     yield decim13
+    yield decim17_pair
     yield from band_cases()
 
 
@@ -457,6 +465,7 @@ def one_lane_cases():
     yield lambda: silent_noise(lanes=1)
     yield lambda: threshold(lanes=1)
     yield lambda: decim13(lanes=1)
+    yield lambda: decim17_pair(lanes=1)
     yield from band_cases(lanes=1)
     yield restart
 
