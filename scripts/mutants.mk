@@ -22,3 +22,5 @@ mutant-replay-selftest:
 	    || { cat $(MUTANT_BAD)/selftest.log; echo "mutant-replay-selftest: failed for another reason"; exit 1; }
 	@grep "FAIL the patched copy passed" $(MUTANT_BAD)/selftest.log
 	@echo "mutant-replay-selftest: refused as expected"
+
+-include scripts/gate_watch.mk

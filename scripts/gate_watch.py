@@ -1,0 +1,147 @@
+#!/usr/bin/env python3
+"""Bench runs with the clock gate watch bound, on the RTL or on a netlist."""
+
+import argparse
+import concurrent.futures
+import json
+import os
+import re
+import shlex
+import subprocess
+import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from mutant_replay import SRAM, bench_passed, rtl_sources, watch_report  # noqa: E402
+
+WATCH = "tb/spd_gate_watch.sv"
+BIND_RTL = "tb/spd_gate_watch_bind.sv"
+BIND_NETLIST = "tb/spd_gate_watch_bind_netlist.sv"
+
+
+def say(text):
+    print(f"gate-watch: {text}", flush=True)
+
+
+def kit_models():
+    kit = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref"
+    return [str(kit / "sg13g2_sram" / "verilog" / "RM_IHPSG13_1P_core_behavioral_bm_bist.v"),
+            str(kit / "sg13g2_sram" / "verilog" / f"{SRAM}.v"),
+            str(kit / "sg13g2_stdcell" / "verilog" / "sg13g2_udp.v"),
+            str(kit / "sg13g2_stdcell" / "verilog" / "sg13g2_stdcell.v")]
+
+
+def simulate(args, out, run, period_ns, top):
+    name = "_".join(word.lstrip("+").replace("=", "-") for word in run)
+    log = out / f"{name}.log"
+    command = shlex.split(args.simulator) + ["-f", str(out / "files.f"), "--top", top, *run,
+                                             f"+period_ns={period_ns}"]
+    (out / f"{name}.cmd").write_text(shlex.join(command) + "\n")
+    with log.open("w") as output:
+        try:
+            status = subprocess.run(command, stdout=output, stderr=subprocess.STDOUT,
+                                    timeout=args.timeout).returncode
+        except subprocess.TimeoutExpired:
+            status = None
+    return run, status, log.read_text(errors="replace"), log
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--simulator", required=True, help="command that compiles and runs a file list")
+    parser.add_argument("--file-list", default="rtl/files.f")
+    parser.add_argument("--netlist", help="a gate-level netlist of the block, in place of the RTL")
+    parser.add_argument("--netlist-options", default="", help="simulator options for a gate-level netlist")
+    parser.add_argument("--design", default="design.json")
+    parser.add_argument("--runs", nargs="+", metavar="RUN", help="runs, each as one word; default: the design's")
+    parser.add_argument("--quiet-run", default="+test=idle", help="run that must hold quiet windows")
+    parser.add_argument("--jobs", type=int, default=1)
+    parser.add_argument("--timeout", type=int, default=900)
+    args = parser.parse_args()
+
+    design = json.loads(Path(args.design).read_text())
+    top = design["bench"]["top"]
+    period_ns = design["clocks"][0]["period_ns"]
+    runs = [run.split() for run in (args.runs or design["bench"]["plusargs"])]
+    out = Path(args.out)
+    out.mkdir(parents=True, exist_ok=True)
+
+    # List the kit models, the design, the bench and the watch
+    if args.netlist:
+        design_files = [args.netlist]
+        watch = [WATCH, BIND_NETLIST]
+        args.simulator += " " + args.netlist_options
+        # Every gate cell of the netlist is watched, those that synthesis added too
+        expected = len(re.findall(r"^\s*sg13g2_slgcp_1\s", Path(args.netlist).read_text(), re.M))
+        say(f"netlist {args.netlist}, {expected} gate cells")
+    else:
+        design_files = rtl_sources(args.file_list)
+        watch = [WATCH, BIND_RTL]
+        expected = None
+        say(f"RTL from {args.file_list}")
+    files = ["-DFUNCTIONAL", *kit_models(), *design_files, *design["bench"]["files"], *watch]
+    for path in files[1:]:
+        if not Path(path).is_file():
+            say(f"FAIL {path} is missing")
+            return 1
+    (out / "files.f").write_text("\n".join(files) + "\n")
+
+    # Run every bench run with the watch
+    say(f"{len(runs)} runs, {args.jobs} at a time, logs in {out}")
+    failures = []
+    gate_counts = set()
+    with concurrent.futures.ThreadPoolExecutor(args.jobs) as pool:
+        jobs = [pool.submit(simulate, args, out, run, period_ns, top) for run in runs]
+        for job in jobs:
+            run, status, text, log = job.result()
+            where = " ".join(run)
+            figures, faults = watch_report(text)
+            if status is None:
+                say(f"{where}: FAIL no result within {args.timeout} s")
+                failures.append(where)
+                continue
+            if figures is None:
+                say(f"{where}: FAIL the watch did not run (exit {status}), see {log}")
+                failures.append(where)
+                continue
+            gates = figures["gates"]
+            reset_edges = figures["edges checked in reset"]
+            quiet_edges = figures["gate edges checked quiet"]
+            gate_counts.add(gates)
+            summary = (f"{gates} gates, {reset_edges} edges in reset, {figures['quiet cycles']} quiet cycles, "
+                       f"{quiet_edges} gate edges checked quiet, {figures['held-word edges allowed']} held-word "
+                       f"edges allowed, {figures['product changes checked']} products of "
+                       f"{figures['multipliers']} multipliers, {figures['accesses checked']} accesses of "
+                       f"{figures['memories']} memories")
+            if faults:
+                say(f"{where}: FAIL {figures['faults']} faults, first: {faults[0]}")
+                failures.append(where)
+            elif not bench_passed(status, text):
+                say(f"{where}: FAIL the bench did not pass (exit {status}), see {log}")
+                failures.append(where)
+            elif gates == 0 or reset_edges == 0:
+                say(f"{where}: FAIL the watch checked no gate in reset ({summary})")
+                failures.append(where)
+            elif " ".join(run) == args.quiet_run and quiet_edges == 0:
+                say(f"{where}: FAIL the run held no quiet window ({summary})")
+                failures.append(where)
+            elif expected is not None and gates != expected:
+                say(f"{where}: FAIL the watch found {gates} gates of {expected} ({summary})")
+                failures.append(where)
+            else:
+                say(f"{where}: PASS, {summary}")
+    if len(gate_counts) > 1:
+        say(f"FAIL the runs watched different numbers of gates: {sorted(gate_counts)}")
+        failures.append("gate count")
+
+    if failures:
+        say(f"FAIL {len(failures)} of {len(runs)} runs: {', '.join(failures)}")
+        return 1
+    say(f"PASS all {len(runs)} runs: no gate clocked in a quiet window, closed in reset or unknown after it, "
+        f"no product without its load, no SRAM write read through and no frame word read twice")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

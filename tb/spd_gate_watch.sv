@@ -1,0 +1,260 @@
+// Clock gate watch
+
+package spd_gate_watch_pkg;
+
+  // Port state, written by spd_gate_quiet on clk
+  bit quiet = 1'b0;
+  bit resets_released = 1'b0;
+  bit core_in_reset = 1'b0;
+  bit ports_in_reset = 1'b0;
+
+  // Totals over every watched gate, multiplier and memory
+  int gates = 0;
+  longint reset_edges = 0;
+  longint quiet_edges = 0;
+  longint allowed_edges = 0;
+  int multipliers = 0;
+  longint product_changes = 0;
+  int memories = 0;
+  longint accesses = 0;
+  longint faults = 0;
+
+  function automatic bit contains(string text, string part);
+    for (int start = 0; start + part.len() <= text.len(); start++)
+      if (text.substr(start, start + part.len() - 1) == part)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+endpackage
+
+// Port side of the watch, bound to the block's top
+module spd_gate_quiet #(
+  parameter int SETTLE_CYCLES = 64
+) (
+  input logic clk,
+  input logic rst_n,
+  input logic cfg_rst_n,
+  input logic cfg_req,
+  input logic cfg_ack,
+  input logic phase_a_tvalid,
+  input logic phase_b_tvalid,
+  input logic spur_tvalid,
+  input logic mbist_en,
+  input logic mbist_wen,
+  input logic mbist_ren,
+  input logic scan_en,
+  input logic test_mode
+);
+  import spd_gate_watch_pkg::*;
+
+  int unsigned calm_cycles = 0;
+  int unsigned released_cycles = 0;
+  bit input_seen = 1'b0;
+  longint quiet_cycles = 0;
+
+  // Both resets low put every gate of both domains into reset
+  always @* begin
+    core_in_reset = rst_n !== 1'b1;
+    ports_in_reset = rst_n === 1'b0 && cfg_rst_n === 1'b0;
+  end
+
+  // Forget the inputs of the last core reset's era
+  always @(posedge clk or negedge rst_n) begin
+    if (rst_n !== 1'b1)
+      input_seen <= 1'b0;
+    else if (phase_a_tvalid !== 1'b0 || phase_b_tvalid !== 1'b0)
+      input_seen <= 1'b1;
+  end
+
+  // Count the cycles since the last activity at any port
+  always @(posedge clk) begin
+    bit busy;
+    busy = rst_n !== 1'b1 || cfg_rst_n !== 1'b1 || cfg_req !== 1'b0 || cfg_ack !== 1'b0
+           || phase_a_tvalid !== 1'b0 || phase_b_tvalid !== 1'b0 || spur_tvalid !== 1'b0
+           || mbist_en !== 1'b0 || mbist_wen !== 1'b0 || mbist_ren !== 1'b0
+           || scan_en !== 1'b0 || test_mode !== 1'b0;
+    calm_cycles <= busy ? 0 : calm_cycles + 1;
+    released_cycles <= rst_n === 1'b1 && cfg_rst_n === 1'b1 ? released_cycles + 1 : 0;
+    resets_released <= released_cycles >= 8;
+    quiet <= !busy && !input_seen && calm_cycles >= SETTLE_CYCLES;
+    if (quiet)
+      quiet_cycles++;
+  end
+
+  final begin
+    $write("gate watch: %0d gates, %0d edges checked in reset, %0d quiet cycles, ", gates, reset_edges, quiet_cycles);
+    $write("%0d gate edges checked quiet, %0d held-word edges allowed, ", quiet_edges, allowed_edges);
+    $write("%0d multipliers, %0d product changes checked, ", multipliers, product_changes);
+    $display("%0d memories, %0d accesses checked, %0d faults", memories, accesses, faults);
+  end
+
+endmodule
+
+// Gate side of the watch, bound to each clock gate
+module spd_gate_watch #(
+  parameter bit PORT_RESET = 1'b0,
+  parameter int REPORT_LIMIT = 3
+) (
+  input logic clk,
+  input logic rst_n,
+  input logic gated_clk
+);
+  import spd_gate_watch_pkg::*;
+
+  longint gated_edges = 0;
+  longint judged_edges = 0;
+  bit reset_before = 1'b0;
+  bit must_pass = 1'b0;
+  bit must_stop = 1'b0;
+  int closed_in_reset = 0;
+  int open_in_quiet = 0;
+  int unknown_clock = 0;
+  bit held_words = 1'b0;
+
+  // Let the register port's held-word gate run while no request is up. Its enable is ~req_level by design,
+  // and the clock-gating table does not list it, so its edges are counted and reported apart.
+  initial begin
+    gates++;
+    held_words = contains($sformatf("%m"), "u_cfg_port.u_held_gate");
+  end
+
+  // Take the reset at the gate, or on a netlist without the wrapper both reset ports
+  function automatic bit in_reset();
+    return PORT_RESET ? ports_in_reset : rst_n === 1'b0;
+  endfunction
+
+  always @(posedge gated_clk)
+    gated_edges++;
+
+  // Flag a gated clock that turns unknown once its gate is out of reset, since its enable is then unknown
+  always @(gated_clk) begin
+    if ($isunknown(gated_clk) && (PORT_RESET ? resets_released : rst_n === 1'b1)) begin
+      faults++;
+      unknown_clock++;
+      if (unknown_clock <= REPORT_LIMIT)
+        $error("gate watch: %m gated clock unknown out of reset");
+    end
+  end
+
+  // Decide at each edge of the gate's clock what the gated clock must do
+  always @(posedge clk) begin
+    must_pass = reset_before && in_reset();
+    must_stop = quiet && !in_reset() && !held_words;
+    if (must_pass)
+      reset_edges++;
+    if (must_stop)
+      quiet_edges++;
+  end
+
+  // Judge the edge once the gated clock has risen or stayed low
+  always @(negedge clk) begin
+    bit passed;
+    passed = gated_edges != judged_edges;
+    judged_edges = gated_edges;
+    if (must_pass && !passed) begin
+      faults++;
+      closed_in_reset++;
+      if (closed_in_reset <= REPORT_LIMIT)
+        $error("gate watch: %m stopped a clock edge in reset");
+    end
+    if (quiet && held_words && passed)
+      allowed_edges++;
+    if (must_stop && passed) begin
+      faults++;
+      open_in_quiet++;
+      if (open_in_quiet <= REPORT_LIMIT)
+        $error("gate watch: %m passed a clock edge with no activity at the ports");
+    end
+    must_pass = 1'b0;
+    must_stop = 1'b0;
+    reset_before = in_reset();
+  end
+
+endmodule
+
+// Operand side of the watch, bound to each lane multiplier: a product changes only three edges after a load
+module spd_product_watch #(
+  parameter int REPORT_LIMIT = 3
+) (
+  input logic               clk,
+  input logic               load,
+  input logic signed [34:0] re,
+  input logic signed [34:0] im
+);
+  import spd_gate_watch_pkg::*;
+
+  logic [34:0] last_re;
+  logic [34:0] last_im;
+  logic [2:0] loads = '0;
+  int unexpected = 0;
+
+  initial multipliers++;
+
+  // Compare the product that the last edge left with the one before
+  always @(posedge clk) begin
+    if (!core_in_reset && (re !== last_re || im !== last_im)) begin
+      product_changes++;
+      if (loads[2] !== 1'b1) begin
+        faults++;
+        unexpected++;
+        if (unexpected <= REPORT_LIMIT)
+          $error("gate watch: %m product changed with no operand load three edges before");
+      end
+    end
+    last_re = re;
+    last_im = im;
+    loads = {loads[1:0], load === 1'b1};
+  end
+
+endmodule
+
+// Memory side of the watch, bound to each SRAM macro: no write reads through, and a frame word is read once
+// between writes, since the transform reads each word once a stage and writes it back in place
+module spd_memory_watch #(
+  parameter int REPORT_LIMIT = 3
+) (
+  input logic       clk,
+  input logic       men,
+  input logic       wen,
+  input logic       ren,
+  input logic [7:0] addr,
+  input logic       bist_en
+);
+  import spd_gate_watch_pkg::*;
+
+  bit frame = 1'b0;
+  bit [255:0] read_since_write = '0;
+  int write_through = 0;
+  int read_again = 0;
+
+  initial begin
+    memories++;
+    frame = contains($sformatf("%m"), "u_frame_");
+  end
+
+  // Judge each access of the functional port
+  always @(posedge clk) begin
+    if (bist_en === 1'b0 && men === 1'b1 && !$isunknown({wen, ren, addr})) begin
+      accesses++;
+      if (wen && ren) begin
+        faults++;
+        write_through++;
+        if (write_through <= REPORT_LIMIT)
+          $error("gate watch: %m wrote address %0d with the read enable high", addr);
+      end
+      if (wen) begin
+        read_since_write[addr] = 1'b0;
+      end else if (frame) begin
+        if (read_since_write[addr]) begin
+          faults++;
+          read_again++;
+          if (read_again <= REPORT_LIMIT)
+            $error("gate watch: %m read address %0d again with no write since its last read", addr);
+        end
+        read_since_write[addr] = 1'b1;
+      end
+    end
+  end
+
+endmodule
