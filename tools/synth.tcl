@@ -68,6 +68,12 @@ if {[llength $clock_cells]} {
 }
 
 # Read the functional constraints; the port budgets come from the sign-off helper
+# The units kept above name their cells with a slash here (u_cfg_port/held_we), while the constraints use
+# the flat names of the written netlist that layout and sign-off read. The register port's clock mux arc
+# and the crossing bounds therefore match nothing (SDC-002 at spd_common.sdc lines 9, 84 and 91), and
+# synthesis times those crossings at the nearest edges of clk and cfg_clk, tighter than the bounds. That
+# can cost a little area in the held words' decode, never timing, and it leaves the netlist of release 1.3
+# as it is. Layout and sign-off apply the bounds.
 read_sdc -read_dir $::env(SYNTH_SDC_DIR) $sdc
 
 # Build for a late derate of 10%, twice that of the layout, so placement and repair start with some room.
