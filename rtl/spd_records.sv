@@ -214,6 +214,6 @@ module spd_records #(
     // Check that the grant names a lane. The pick is either last_grant or a lane number modulo LANES, grant
     // and last_grant load only the pick, and last_grant resets to the last lane.
     grant_names_lane: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-        (32'(grant) < LANES) && (32'(last_grant) < LANES) && (!pick_valid || 32'(pick) < LANES));
+        ((32'(grant) < LANES) && (32'(last_grant) < LANES) && (!pick_valid || 32'(pick) < LANES)) !== 1'b0);
 
 endmodule
