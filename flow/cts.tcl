@@ -29,6 +29,42 @@ if {$bare_ports > 0} {
     detailed_placement
 }
 
+# Place each clock gate at the centre of the registers it drives, where the block's settings ask for it
+# Global placement leaves a gate by its enable logic, since the placer ignores the clock nets, so the gated
+# net can run hundreds of microns to its registers. Gates of the SRAMs are left alone: the memory gates
+# are hung on the lane's trunk below.
+if {[info exists clock_gates_at_loads] && $clock_gates_at_loads} {
+    set moved 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $clock_gate_cell} {
+            continue
+        }
+        set sum_x 0
+        set sum_y 0
+        set loads 0
+        foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+            set load [$iterm getInst]
+            if {$load eq $inst} {
+                continue
+            }
+            if {[[$load getMaster] isBlock]} {
+                set loads 0
+                break
+            }
+            set box [$load getBBox]
+            incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+            incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+            incr loads
+        }
+        if {$loads > 0} {
+            $inst setLocation [expr {$sum_x / $loads}] [expr {$sum_y / $loads}]
+            incr moved
+        }
+    }
+    detailed_placement
+    puts "cts: placed $moved clock gates at the centre of their registers"
+}
+
 # Build the trees below clk and cfg_clk
 # The tree builder takes the lane, unit and SRAM gates as nodes of the tree and balances the branches behind
 # them. The skew bound keeps it from spending skew on timing, which the port budgets cannot follow.
@@ -98,14 +134,15 @@ proc hang_memory_gates_on_trunk {} {
             incr removed
         }
     }
-    if {$moved != 8} {
-        error "cts: found $moved memory gates, not 8"
+    set lanes [lsort -unique [lmap {gate name lane} $gates {set lane}]]
+    if {$moved != 4 * [llength $lanes]} {
+        error "cts: found $moved memory gates, not 4 in each of [llength $lanes] lanes"
     }
     puts "cts: hung $moved memory gates on their lane's trunk and took out $removed buffers behind them"
 
     # Keep each trunk within the library's fanout limit: where the tree builder left too many loads on it,
     # a buffer takes over the memory gates
-    foreach lane {0 1} {
+    foreach lane $lanes {
         set trunk [[[$block findInst "g_lane\\\[$lane\\\].u_lane.g_memory_clock\\\[0\\\].u_memory_gate.u_cell"] findITerm CLK] getNet]
         set loads [expr {[llength [$trunk getITerms]] - 1}]
         if {$loads <= $::cts_cluster_size} {

@@ -132,6 +132,7 @@ def main():
     parser.add_argument("--lef", action="append", required=True, help="cell and macro LEF, repeated")
     parser.add_argument("--out", required=True, help="PNG to write")
     parser.add_argument("--width", type=int, default=900, help="picture width in pixels")
+    parser.add_argument("--overflow", help="congestion report of a global route, whose overflowing gcells are drawn")
     args = parser.parse_args()
 
     # Read the views and the placement
@@ -169,10 +170,13 @@ def main():
         say(f"{label}: {len(boxes)} cells")
     if strays:
         fail(f"{len(strays)} cells belong to no unit, such as {', '.join(strays[:5])}")
-    if not all(placed):
-        empty = [label for (label, _, _), boxes in zip(UNITS, placed) if not boxes]
+    lanes = sorted({lane for lane, _ in memories}) or [0]
+    absent = [f"lane {lane} " for lane in (0, 1) if lane not in lanes]
+    empty = [label for (label, _, _), boxes in zip(UNITS, placed)
+             if not boxes and not any(label.startswith(prefix) for prefix in absent)]
+    if empty:
         fail("units without cells: " + ", ".join(empty))
-    expected = {(lane, role) for lane in (0, 1) for role in MEMORY_ROLES}
+    expected = {(lane, role) for lane in lanes for role in MEMORY_ROLES}
     if set(memories) != expected:
         missing = sorted(expected - set(memories))
         fail("memories missing: " + ", ".join(f"lane {lane} {MEMORY_ROLES[role]}" for lane, role in missing))
@@ -260,11 +264,27 @@ def main():
             else:
                 shapes.insert(db.DBox(x - half, die.top, x + half, die.top + length))
 
+    # Mark the gcells where global routing overflowed, by the report's boxes
+    legend_extra = []
+    if args.overflow:
+        report = Path(args.overflow).read_text()
+        found = re.findall(r"bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)", report)
+        if report.count("violation type") != len(found):
+            fail(f"{args.overflow}: {report.count('violation type')} violations but {len(found)} boxes")
+        overflow = layer(0xff0000)
+        grow = um(1.5)
+        for x0, y0, x1, y1 in found:
+            overflow.insert(db.DBox(float(x0) - grow, float(y0) - grow, float(x1) + grow, float(y1) + grow))
+        say(f"{len(found)} overflowing gcell edges from {args.overflow}")
+        legend_extra.append(("global route overflow", 0xff0000, ""))
+
     # Draw the legend below the die, three entries a row
     column_width, row_height = (args.width - 20) / 3, 21
     left = die.left - um(margin_west - 10)
     y = die.bottom - um(30)
-    for heading, groups, is_pin in (("Standard cells by unit", UNITS, False), ("Pins by interface", PINS, True)):
+    shown_units = [unit for unit in UNITS if not any(unit[0].startswith(prefix) for prefix in absent)]
+    for heading, groups, is_pin in (("Standard cells by unit", shown_units + legend_extra, False),
+                                    ("Pins by interface", PINS, True)):
         text(ink, heading, left, y, 14)
         for number, (label, color, _) in enumerate(groups):
             x = left + um(number % 3 * column_width)

@@ -20,33 +20,8 @@ set block [ord::get_db_block]
 set halo [expr {round($macro_halo * [$block getDbUnitsPerMicron])}]
 set core [$block getCoreArea]
 
-proc macro_box {lane role} {
-    foreach inst [[ord::get_db_block] getInsts] {
-        set name [string map {\\ {}} [$inst getName]]
-        if {[[$inst getMaster] isBlock] && [string match "g_lane\\\[$lane\\\].u_lane.$role.u_macro" $name]} {
-            return [$inst getBBox]
-        }
-    }
-    error "global_place: no memory $role in lane $lane"
-}
-
-# Mark out the floorplan's areas from the memories: each lane's channel, the south band in a west and an east
-# part split under the middle of the accumulator column, and the west and east streets above the band
-foreach lane {0 1} {
-    set lower [macro_box $lane u_frame_ping]
-    set upper [macro_box $lane u_frame_pong]
-    set east [macro_box $lane u_acc_cross]
-    set area(lane_$lane) [list [expr {[$lower xMin] - $halo}] [expr {[$lower yMax] + $halo}] \
-        [expr {[$east xMax] + $halo}] [expr {[$upper yMin] - $halo}]]
-}
-set frame_box [macro_box 0 u_frame_ping]
-set acc_box [macro_box 0 u_acc_cross]
-set band_top [expr {[$frame_box yMin] - $halo}]
-set band_split [expr {([$acc_box xMin] + [$acc_box xMax]) / 2}]
-set area(south_band) [list [$core xMin] [$core yMin] $band_split $band_top]
-set area(south_east) [list $band_split [$core yMin] [$core xMax] $band_top]
-set area(west_street) [list [$core xMin] $band_top [expr {[$frame_box xMin] - $halo}] [$core yMax]]
-set area(east_street) [list [expr {[$acc_box xMax] + $halo}] $band_top [$core xMax] [$core yMax]]
+# Mark out the areas of the units from the memories, as the block's arrangement has them
+source [file join [file dirname [info script]] regions_$macro_arrangement.tcl]
 
 # Guide each unit into its area. Brackets in the patterns are taken as written, so only * and ? are wildcards.
 # The areas must not overlap, since the placer spreads each region as a placement of its own.
@@ -55,7 +30,9 @@ foreach {region_name pattern} $unit_regions {
     if {![info exists group($region_name)]} {
         set region [odb::dbRegion_create $block $region_name]
         $region setRegionType INCLUSIVE
-        odb::dbBox_create $region {*}$area($region_name)
+        foreach {x_low y_low x_high y_high} $area($region_name) {
+            odb::dbBox_create $region $x_low $y_low $x_high $y_high
+        }
         set group($region_name) [odb::dbGroup_create $region $region_name]
         dict set members $region_name 0
     }
@@ -110,6 +87,16 @@ for {set pass 0} {$pass < 2} {incr pass} {
             set winner [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
             [dict get $group_of $winner] addInst $inst
             dict incr members $winner
+        }
+    }
+}
+
+# Where the areas cover the whole core, give the cells that no vote placed to the default area
+if {[info exists unit_region_default]} {
+    foreach inst [$block getInsts] {
+        if {[$inst getGroup] eq "NULL" && ![[$inst getMaster] isBlock]} {
+            [dict get $group_of $unit_region_default] addInst $inst
+            dict incr members $unit_region_default
         }
     }
 }

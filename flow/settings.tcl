@@ -1,5 +1,11 @@
 # Layout settings for spd
 
+# Block: the two-lane block by default, or the one-lane block, whose differences follow at the end
+set top spd
+if {[info exists ::env(SPD_TOP)]} {
+    set top $::env(SPD_TOP)
+}
+
 # Kit views
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set tech_lef $platform_dir/lef/sg13g2_tech.lef
@@ -20,6 +26,7 @@ set core_height 1360.80
 set core_margin 10
 
 # Floorplan: macro stack, nominal sizes in um
+set macro_arrangement row_pairs
 set macro_halo 20
 set street_west 260
 # The middle street is wider than the plan's 70 um, at which the slots between the memories overflowed
@@ -94,3 +101,10 @@ set scan_buffer sg13g2_buf_4
 set scan_stripe_height 25
 set scan_tail_forbidden {*u_sync_*stage1* *u_rst_sync_*stage1*}
 set scan_fanout 8
+
+# Settings of the one-lane block
+if {$top eq "spd_one_lane"} {
+    source [file join [file dirname [info script]] settings_spd_one_lane.tcl]
+} elseif {$top ne "spd"} {
+    error "settings: no layout settings for block $top"
+}

@@ -209,6 +209,19 @@ proc tie_low {iterm group x y} {
     incr tie_loads($group)
 }
 
+# Leave out the groups of units that the block does not have, such as a second lane
+set block_groups {}
+foreach {unit count pattern kind} $spare_groups {
+    set unit_pattern [string map {[ \\[ ] \\]} $pattern]
+    foreach inst [$block getInsts] {
+        if {[string match $unit_pattern [string map {\\ {}} [$inst getName]]]} {
+            lappend block_groups $unit $count $pattern $kind
+            break
+        }
+    }
+}
+set spare_groups $block_groups
+
 # Create the groups
 set kept {}
 set kept_nets {}
