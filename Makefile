@@ -5,11 +5,34 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .SUFFIXES:
 
-TOP       := spd
-BUILD     ?= build/spd
-FILE_LIST ?= rtl/files.f
+# Block: the two-lane product spd, or its one-lane derivative with BLOCK=spd_one_lane. The block's name is
+# the top module and the stem of every file that the flow writes for it.
+BLOCK     ?= spd
+TOP       := $(BLOCK)
+BUILD     ?= build/$(BLOCK)
 THREADS   ?= 4
 PYTHON    ?= python3
+
+ifeq ($(BLOCK),spd)
+FILE_LIST      ?= rtl/files.f
+DESIGN         := design.json
+DESIGN_150     := design_150.json
+LANES          := 2
+BLOCK_ID       := 0x53504401
+BLOCK_SETTINGS :=
+else ifeq ($(BLOCK),spd_one_lane)
+FILE_LIST      ?= rtl/files_one_lane.f
+DESIGN         := design_one_lane.json
+DESIGN_150     := design_one_lane_150.json
+LANES          := 1
+BLOCK_ID       := 0x53504411
+BLOCK_SETTINGS := flow/settings_spd_one_lane.tcl
+else
+$(error BLOCK=$(BLOCK) is not a block of this project; use spd or spd_one_lane)
+endif
+
+# Every layout and timing session reads the block's name from SPD_TOP
+export SPD_TOP := $(TOP)
 
 PDK_ROOT  ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
@@ -32,7 +55,7 @@ RTL_FILES := $(shell grep -v -e '^[[:space:]]*$$' -e '^[[:space:]]*\#' $(FILE_LI
 include tools/tools.mk
 include model/model.mk
 
-.PHONY: all synth equivalence ci-flow place clean ci signoff-function signoff-function-150 signoff-early FORCE
+.PHONY: all synth equivalence ci-flow place clean ci signoff-function signoff-bench signoff-function-150 signoff-early FORCE
 all: synth
 
 # Content stamps: $(call stamp,SETTINGS,FILES) rewrites the target only when the digest of the settings and
@@ -95,20 +118,26 @@ clean:
 	rm -rf $(BUILD) $(ECO_BUILD)
 
 # Sign-off runs used by CI. Each --only run gets its own folder, since a run empties it.
-SIGNOFF        ?= signoff
-SIGNOFF_CONFIG := signoff/spd.toml
-SIGNOFF_OUT    := build/signoff
-PLACED_DEF     ?= $(STAGE_SCAN_STITCH)/spd.def
+SIGNOFF            ?= signoff
+SIGNOFF_CONFIG     := signoff/$(BLOCK).toml
+SIGNOFF_CONFIG_150 := signoff/$(BLOCK)_150.toml
+SIGNOFF_OUT        ?= build/signoff
+SIGNOFF_CI         := $(SIGNOFF_OUT)/ci$(if $(filter-out spd,$(BLOCK)),-$(BLOCK))
+PLACED_DEF         ?= $(STAGE_SCAN_STITCH)/$(TOP).def
 
 signoff-function:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci-function
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_CI)-function
+
+# The bench alone, and the configuration against the specification's locked limits
+signoff-bench:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_CI)-bench
 
 # The 150 MHz grade's bench, at its period, and its configuration against the specification's locked limits
 signoff-function-150:
-	$(SIGNOFF) run signoff/spd_150.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci-function-150
+	$(SIGNOFF) run $(SIGNOFF_CONFIG_150) --only lock,design,bench --out $(SIGNOFF_CI)-function-150
 
 signoff-early: place
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(SIGNOFF_OUT)/ci-early
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(SIGNOFF_CI)-early
 
 # Every check of a landing, in one list
 ci:

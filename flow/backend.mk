@@ -1,4 +1,4 @@
-# Back-end stages of spd, from the detailed placement to the final views
+# Back-end stages of the block, from the detailed placement to the final views
 
 BACKEND_SETTINGS := flow/backend_settings.tcl
 BACKEND_SDC := $(wildcard constraints/*.sdc)
@@ -9,16 +9,16 @@ STAGE_GLOBAL_ROUTE := $(SPD_BUILD)/08_global_route
 STAGE_DETAIL_ROUTE := $(SPD_BUILD)/09_detail_route
 STAGE_ECO := $(SPD_BUILD)/10_eco
 STAGE_FINAL := $(SPD_BUILD)/final
-IMAGE_LAYOUT := doc/images/spd_layout.png
-IMAGE_FLOORPLAN := doc/images/spd_floorplan.png
+IMAGE_LAYOUT := doc/images/$(TOP)_layout.png
+IMAGE_FLOORPLAN := doc/images/$(TOP)_floorplan.png
 
 .PHONY: cts route eco final gds layout-picture floorplan-picture
 
-cts: $(STAGE_CTS)/spd.odb
-route: $(STAGE_DETAIL_ROUTE)/spd.odb
-eco: $(STAGE_ECO)/spd.odb
-final: $(STAGE_FINAL)/spd.odb
-gds: $(STAGE_FINAL)/spd.gds
+cts: $(STAGE_CTS)/$(TOP).odb
+route: $(STAGE_DETAIL_ROUTE)/$(TOP).odb
+eco: $(STAGE_ECO)/$(TOP).odb
+final: $(STAGE_FINAL)/$(TOP).odb
+gds: $(STAGE_FINAL)/$(TOP).gds
 layout-picture: $(IMAGE_LAYOUT)
 floorplan-picture: $(IMAGE_FLOORPLAN)
 
@@ -27,22 +27,22 @@ floorplan-picture: $(IMAGE_FLOORPLAN)
 # stage. The stamp holds the checksums of the script, both settings files, the constraints, the other inputs
 # and the previous stamp, so the stage reruns when their content changes, never on dates alone.
 define backend_stage
-$(1)/inputs.sha: $(2) $(FLOW_SETTINGS) $(BACKEND_SETTINGS) $(BACKEND_SDC) $(5) $(3)/spd.odb spd-stamp-force
+$(1)/inputs.sha: $(2) $(FLOW_SETTINGS) $(BACKEND_SETTINGS) $(BACKEND_SDC) $(5) $(3)/$(TOP).odb spd-stamp-force
 	@mkdir -p $(1)
 	@sha256sum $(2) $(FLOW_SETTINGS) $(BACKEND_SETTINGS) $(BACKEND_SDC) $(5) $(3)/inputs.sha > $(1)/inputs.sha.new
 	@if cmp -s $(1)/inputs.sha.new $(1)/inputs.sha; then rm $(1)/inputs.sha.new; \
 	else mv $(1)/inputs.sha.new $(1)/inputs.sha; fi
 
-$(1)/spd.odb: $(1)/inputs.sha
+$(1)/$(TOP).odb: $(1)/inputs.sha
 	@echo "layout: $(notdir $(1))"
-	@rm -f $(1)/spd.odb $(1)/spd.def $(1)/spd.v $(1)/spd.gds
+	@rm -f $(1)/$(TOP).odb $(1)/$(TOP).def $(1)/$(TOP).v $(1)/$(TOP).gds
 	$(6)
 	@start=$$$$(date +%s); \
-	SPD_SDC=$(SPD_SDC) STAGE_INPUT=$(3)/spd STAGE_OUTPUT=$(1)/spd $(7) \
-	timeout $(4) $(PNR) -exit $(2) > $(1)/spd.log 2>&1 \
-	|| { tail -20 $(1)/spd.log; echo "layout: $(notdir $(1)) failed, see $(1)/spd.log"; exit 1; }; \
+	SPD_SDC=$(SPD_SDC) STAGE_INPUT=$(3)/$(TOP) STAGE_OUTPUT=$(1)/$(TOP) $(7) \
+	timeout $(4) $(PNR) -exit $(2) > $(1)/$(TOP).log 2>&1 \
+	|| { tail -20 $(1)/$(TOP).log; echo "layout: $(notdir $(1)) failed, see $(1)/$(TOP).log"; exit 1; }; \
 	echo "layout: $(notdir $(1)) done in $$$$(( $$$$(date +%s) - $$$$start )) s"; \
-	{ grep -h -E "^(slow|fast) (setup|hold):" $(1)/spd.log | tail -4 || true; }
+	{ grep -h -E "^(slow|fast) (setup|hold):" $(1)/$(TOP).log | tail -4 || true; }
 endef
 
 # Parasitics of the routed layout for the ECO, extracted in OpenROAD as sign-off extracts them: one nominal
@@ -50,8 +50,8 @@ endef
 ECO_PARASITICS := $(STAGE_ECO)/parasitics
 define eco_parasitics
 	@rm -rf $(ECO_PARASITICS) && mkdir -p $(ECO_PARASITICS)
-	@VIEW=parasitics VIEW_CORNER=slow_1p08V_125C VIEW_OUTPUT=$(ECO_PARASITICS)/spd VIEW_WORK=$(ECO_PARASITICS)/work \
-	STAGE_INPUT=$(STAGE_DETAIL_ROUTE)/spd VIEW_CAP_SCALES="slow_1p08V_125C 1.12 fast_1p32V_m40C 0.88" \
+	@VIEW=parasitics VIEW_CORNER=slow_1p08V_125C VIEW_OUTPUT=$(ECO_PARASITICS)/$(TOP) VIEW_WORK=$(ECO_PARASITICS)/work \
+	STAGE_INPUT=$(STAGE_DETAIL_ROUTE)/$(TOP) VIEW_CAP_SCALES="slow_1p08V_125C 1.12 fast_1p32V_m40C 0.88" \
 	timeout $(STAGE_TIMEOUT) $(PNR_PY) -exit flow/views.tcl > $(ECO_PARASITICS)/extract.log 2>&1 \
 	|| { tail -20 $(ECO_PARASITICS)/extract.log; echo "layout: extraction for the ECO failed"; exit 1; }
 endef
@@ -63,7 +63,7 @@ $(eval $(call backend_stage,$(STAGE_ECO),flow/eco.tcl,$(STAGE_DETAIL_ROUTE),$(RO
 $(eval $(call backend_stage,$(STAGE_FINAL),flow/finish.tcl,$(STAGE_ECO),$(STAGE_TIMEOUT)))
 
 # The final stage writes the GDS and the routed netlist beside its database
-$(STAGE_FINAL)/spd.gds $(STAGE_FINAL)/spd.v $(STAGE_FINAL)/spd.def: $(STAGE_FINAL)/spd.odb
+$(STAGE_FINAL)/$(TOP).gds $(STAGE_FINAL)/$(TOP).v $(STAGE_FINAL)/$(TOP).def: $(STAGE_FINAL)/$(TOP).odb
 	@test -s $@ || { echo "layout: $@ is missing"; exit 1; }
 
 # Picture of the routed layout, drawn from the final DEF
@@ -85,10 +85,10 @@ save_image -width 600 \
     $$::env(PICTURE_LAYOUT)
 endef
 
-$(IMAGE_LAYOUT): $(STAGE_FINAL)/spd.def flow/backend.mk
+$(IMAGE_LAYOUT): $(STAGE_FINAL)/$(TOP).def flow/backend.mk
 	@mkdir -p $(dir $(IMAGE_LAYOUT))
 	$(file > $(STAGE_FINAL)/picture.tcl,$(layout_picture_script))
-	STAGE_INPUT=$(STAGE_FINAL)/spd PICTURE_LAYOUT=$(abspath $(IMAGE_LAYOUT)) QT_QPA_PLATFORM=offscreen \
+	STAGE_INPUT=$(STAGE_FINAL)/$(TOP) PICTURE_LAYOUT=$(abspath $(IMAGE_LAYOUT)) QT_QPA_PLATFORM=offscreen \
 	timeout 900 $(PNR_PY) -exit -no_init $(STAGE_FINAL)/picture.tcl > $(STAGE_FINAL)/picture.log 2>&1 \
 	|| { tail -20 $(STAGE_FINAL)/picture.log; exit 1; }
 	@size=$$(stat -c %s $@); echo "picture: $@ $$size bytes"; \
@@ -96,8 +96,8 @@ $(IMAGE_LAYOUT): $(STAGE_FINAL)/spd.def flow/backend.mk
 
 # Floorplan picture of the final DEF, with the memories named, the cells coloured by unit and the pins by
 # interface group, and no routing. The PNG is committed, and this target remakes it.
-$(IMAGE_FLOORPLAN): $(STAGE_FINAL)/spd.def flow/floorplan_picture.py $(CELL_LEFS)
+$(IMAGE_FLOORPLAN): $(STAGE_FINAL)/$(TOP).def flow/floorplan_picture.py $(CELL_LEFS)
 	@mkdir -p $(dir $(IMAGE_FLOORPLAN))
-	$(PYTHON_EXE) flow/floorplan_picture.py $(STAGE_FINAL)/spd.def $(addprefix --lef ,$(CELL_LEFS)) --out $@
+	$(PYTHON_EXE) flow/floorplan_picture.py $(STAGE_FINAL)/$(TOP).def $(addprefix --lef ,$(CELL_LEFS)) --out $@
 	@size=$$(stat -c %s $@); \
 	test $$size -gt 0 -a $$size -lt 307200 || { echo "picture: $@ is not between 0 and 300 KB"; exit 1; }

@@ -1,10 +1,10 @@
-# Metal-only ECO of spd on the spare cells of the base layout
+# Metal-only ECO of the block on the spare cells of the base layout
 
 # A change names its logic at the base's register boundary, its top module, the boundary's nets and the
 # committed mapping, for example
 #   make eco-gds ECO_PATCH_SOURCE=eco/layout/fix.sv ECO_PATCH_TOP=fix ECO_BOUNDARY=eco/layout/boundary.txt \
 #       ECO_PATCH_FILE=eco/layout/fix.tcl
-ECO_BUILD ?= build/spd_eco
+ECO_BUILD ?= $(BUILD)_eco
 ECO_PATCH_DIR := $(ECO_BUILD)/patch
 ECO_PATCH_SOURCE ?=
 ECO_PATCH_TOP ?=
@@ -29,8 +29,8 @@ eco-patch-named:
 	    || { echo "eco: give ECO_PATCH_SOURCE, ECO_PATCH_TOP, ECO_BOUNDARY and ECO_PATCH_FILE"; exit 1; }
 
 eco-patch: eco-patch-named $(ECO_PATCH_DIR)/check.pass
-eco-layout: eco-patch-named $(STAGE_ECO_FINAL)/spd.odb
-eco-gds: eco-patch-named $(STAGE_ECO_FINAL)/spd.gds
+eco-layout: eco-patch-named $(STAGE_ECO_FINAL)/$(TOP).odb
+eco-gds: eco-patch-named $(STAGE_ECO_FINAL)/$(TOP).gds
 
 # Synthesize the patch onto the spare kinds
 $(ECO_PATCH_DIR)/netlist.stamp: $(ECO_PATCH_SOURCE) tools/synth_patch.tcl tools/tools.mk $(LIB_SLOW) FORCE
@@ -40,8 +40,8 @@ $(ECO_PATCH_NETLIST): $(ECO_PATCH_DIR)/netlist.stamp
 	$(call synthesize_patch,$@,$(ECO_PATCH_TOP),$(ECO_PATCH_SOURCE),$(ECO_PATCH_KINDS))
 
 # Map it onto the spares of the base's final layout
-$(ECO_PATCH_MAPPED): $(ECO_PATCH_NETLIST) $(STAGE_FINAL)/spd.def eco/layout/map_patch.py $(ECO_BOUNDARY)
-	$(PYTHON) eco/layout/map_patch.py --netlist $(ECO_PATCH_NETLIST) --def $(STAGE_FINAL)/spd.def \
+$(ECO_PATCH_MAPPED): $(ECO_PATCH_NETLIST) $(STAGE_FINAL)/$(TOP).def eco/layout/map_patch.py $(ECO_BOUNDARY)
+	$(PYTHON) eco/layout/map_patch.py --netlist $(ECO_PATCH_NETLIST) --def $(STAGE_FINAL)/$(TOP).def \
 	    --lef $(PLATFORM)/lef/sg13g2_stdcell.lef --boundary $(ECO_BOUNDARY) --source $(ECO_PATCH_SOURCE) \
 	    $(addprefix --kind ,$(ECO_PATCH_SPARE_OF)) --alternative sg13g2_buf_4=sg13g2_buf_2 --join-inputs --long-net 200 --out $@
 
@@ -62,8 +62,8 @@ $(eval $(call backend_stage,$(STAGE_METAL_ECO),flow/eco_spares.tcl,$(STAGE_FINAL
 # Extract the changed layout as sign-off does, then time the change on it
 define eco_check_parasitics
 	@rm -rf $(STAGE_ECO_CHECK)/parasitics && mkdir -p $(STAGE_ECO_CHECK)/parasitics
-	@VIEW=parasitics VIEW_CORNER=slow_1p08V_125C VIEW_OUTPUT=$(STAGE_ECO_CHECK)/parasitics/spd \
-	VIEW_WORK=$(STAGE_ECO_CHECK)/parasitics/work STAGE_INPUT=$(STAGE_METAL_ECO)/spd \
+	@VIEW=parasitics VIEW_CORNER=slow_1p08V_125C VIEW_OUTPUT=$(STAGE_ECO_CHECK)/parasitics/$(TOP) \
+	VIEW_WORK=$(STAGE_ECO_CHECK)/parasitics/work STAGE_INPUT=$(STAGE_METAL_ECO)/$(TOP) \
 	VIEW_CAP_SCALES="slow_1p08V_125C 1.12 fast_1p32V_m40C 0.88" \
 	timeout $(STAGE_TIMEOUT) $(PNR_PY) -exit flow/views.tcl > $(STAGE_ECO_CHECK)/parasitics/extract.log 2>&1 \
 	|| { tail -20 $(STAGE_ECO_CHECK)/parasitics/extract.log; echo "layout: extraction of the ECO failed"; exit 1; }
@@ -73,7 +73,7 @@ $(eval $(call backend_stage,$(STAGE_ECO_FINAL),flow/finish.tcl,$(STAGE_METAL_ECO
 
 # The check is a target of its own, so that a change that misses it still leaves a layout for sign-off to judge
 .PHONY: eco-check
-eco-check: eco-patch-named $(STAGE_ECO_CHECK)/spd.odb
+eco-check: eco-patch-named $(STAGE_ECO_CHECK)/$(TOP).odb
 
-$(STAGE_ECO_FINAL)/spd.gds $(STAGE_ECO_FINAL)/spd.v $(STAGE_ECO_FINAL)/spd.def: $(STAGE_ECO_FINAL)/spd.odb
+$(STAGE_ECO_FINAL)/$(TOP).gds $(STAGE_ECO_FINAL)/$(TOP).v $(STAGE_ECO_FINAL)/$(TOP).def: $(STAGE_ECO_FINAL)/$(TOP).odb
 	@test -s $@ || { echo "layout: $@ is missing"; exit 1; }

@@ -57,6 +57,6 @@ close $merge_script
 
 set lef_files [list $tech_lef $cell_lef $macro_lef]
 exec klayout -zz -rd def_file=[file normalize $output.def] -rd gds_file=[file normalize $output.gds] \
-    -rd top_name=spd -rd map_file=$layer_map -rd lef_files=[join $lef_files] \
+    -rd top_name=$top -rd map_file=$layer_map -rd lef_files=[join $lef_files] \
     -rd gds_files=[join [list $kit_cell_gds $macro_gds]] -r ${output}_merge.py >@ stdout 2>@ stderr
 puts "finish: wrote $output.gds"

@@ -1,4 +1,4 @@
-# Block views of spd
+# Block views
 
 source [file join [file dirname [info script]] backend_settings.tcl]
 set_thread_count $thread_count
@@ -106,7 +106,7 @@ switch $view {
         set spef_dir [file dirname $output]
         foreach {name scale} $::env(VIEW_CAP_SCALES) {
             set nominal [open $work/nominal.spef]
-            set scaled [open $spef_dir/spd_$name.spef w]
+            set scaled [open $spef_dir/${top}_$name.spef w]
             set found 0
             while {[gets $nominal line] >= 0} {
                 if {[regexp {^\*C_UNIT 1 PF$} $line]} {
@@ -122,7 +122,7 @@ switch $view {
             if {!$found} {
                 error "views: no line '*C_UNIT 1 PF' in $work/nominal.spef"
             }
-            puts "views: wrote $spef_dir/spd_$name.spef with *C_UNIT $scale PF"
+            puts "views: wrote $spef_dir/${top}_$name.spef with *C_UNIT $scale PF"
         }
         file delete $work/nominal.spef
     }
@@ -155,7 +155,7 @@ switch $view {
         report_worst_slack -min -digits 3
 
         # Write the timing model of this mode and corner
-        write_timing_model -library_name spd_${mode}_$corner -cell_name spd $output.lib
+        write_timing_model -library_name ${top}_${mode}_$corner -cell_name $top $output.lib
         puts "views: wrote $output.lib"
 
         # Time the ports flat as the model was written, then with the drivers back on every input
@@ -189,14 +189,14 @@ switch $view {
             }
         }
         close $netlist_file
-        set wrapper_file [open $work/spd_model_top.v w]
-        puts $wrapper_file "module spd_model_top ([join $names {, }]);"
+        set wrapper_file [open $work/${top}_model_top.v w]
+        puts $wrapper_file "module ${top}_model_top ([join $names {, }]);"
         puts -nonewline $wrapper_file $body
-        puts $wrapper_file " spd u_block ([join [lmap name $names {format .%s(%s) $name $name}] {, }]);"
+        puts $wrapper_file " $top u_block ([join [lmap name $names {format .%s(%s) $name $name}] {, }]);"
         puts $wrapper_file "endmodule"
         close $wrapper_file
-        read_verilog $work/spd_model_top.v
-        link_design spd_model_top
+        read_verilog $work/${top}_model_top.v
+        link_design ${top}_model_top
 
         # Clock every clock pin of the model at one period, so that each arc is timed from edge 0
         # whichever clock launches the path.

@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
-"""Placed cell count of spd by kind and by unit."""
+"""Placed cell count of a block by kind and by unit."""
 
 import argparse
 import fnmatch
+import os
 import re
 import sys
 from collections import Counter
@@ -25,11 +26,9 @@ KINDS = [
 ]
 
 # Unit of a logic cell or flop, by the start of the instance path that synthesis kept
+# Each lane and its zoom unit are units of their own, and each lane holds four memories.
+MEMORIES_PER_LANE = 4
 UNITS = [
-    ("lane 0", "g_lane[0].u_lane."),
-    ("lane 1", "g_lane[1].u_lane."),
-    ("zoom unit 0", "g_lane[0].u_zoom."),
-    ("zoom unit 1", "g_lane[1].u_zoom."),
     ("input stage", "u_input."),
     ("record arbiter", "u_records."),
     ("register file", "u_regfile."),
@@ -63,7 +62,13 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file")
     parser.add_argument("--out", help="write the report here as well")
+    parser.add_argument("--lanes", type=int, default=2, help="lanes of the block, each with its memories")
     args = parser.parse_args()
+
+    lane_units = [(f"lane {lane}", f"g_lane[{lane}].u_lane.") for lane in range(args.lanes)]
+    lane_units += [(f"zoom unit {lane}", f"g_lane[{lane}].u_zoom.") for lane in range(args.lanes)]
+    units_by_prefix = lane_units + UNITS
+    memories = MEMORIES_PER_LANE * args.lanes
 
     components = read_components(args.def_file)
     print(f"cell_count: {len(components)} components in {args.def_file}", flush=True)
@@ -80,24 +85,25 @@ def main():
                      if matches(master if key == "master" else name, patterns)), "logic and flops")
         kinds[kind] += 1
         if kind == "logic and flops":
-            units[next((unit for unit, prefix in UNITS if name.startswith(prefix)), "top level")] += 1
+            units[next((unit for unit, prefix in units_by_prefix if name.startswith(prefix)), "top level")] += 1
 
     cells = sum(kinds.values())
     logic = kinds["logic and flops"]
-    if cells == 0 or macros != 8:
-        raise SystemExit(f"cell_count: {cells} standard cells and {macros} memories, expected 8 memories")
+    if cells == 0 or macros != memories:
+        raise SystemExit(f"cell_count: {cells} standard cells and {macros} memories, expected {memories} memories")
     lines = [f"standard cells placed: {cells} (fillers and decaps apart: {fillers}; memories: {macros})"]
     for kind, count in kinds.most_common():
         lines.append(f"  {kind:34s} {count:7d}  {100.0 * count / cells:5.1f}%")
     lines.append(f"logic and flops by unit: {logic}")
     for unit, count in units.most_common():
         lines.append(f"  {unit:34s} {count:7d}  {100.0 * count / logic:5.1f}%")
-    engines = sum(units[unit] for unit in ("lane 0", "lane 1", "zoom unit 0", "zoom unit 1"))
+    engines = sum(units[unit] for unit, _ in lane_units)
     lines.append(f"lanes and zoom units: {engines} of {logic} logic cells ({100.0 * engines / logic:.1f}%), "
                  f"{100.0 * engines / cells:.1f}% of all standard cells")
     report = "\n".join(lines) + "\n"
     print(report, end="")
     if args.out:
+        os.makedirs(os.path.dirname(args.out) or ".", exist_ok=True)
         with open(args.out, "w") as out_file:
             out_file.write(report)
     return 0

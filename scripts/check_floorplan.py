@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Floorplan and scan check of spd."""
+"""Floorplan and scan check of a block: spd, or its one-lane derivative."""
 
 import argparse
 import fnmatch
@@ -10,8 +10,11 @@ import tomllib
 from collections import defaultdict
 
 # Targets of the specification
-FROZEN_CORE_UM = (2177.76, 1360.80)
-LIMITS_FILE = "signoff/spd.limits.toml"
+# The two-lane block's core was frozen at the RTL freeze. A block without a frozen core is held to the
+# starting utilization instead, counting the memories and the cells with their scan flops.
+FROZEN_CORE_UM = {"spd": (2177.76, 1360.80)}
+START_UTILIZATION_PCT = 52.0
+UTILIZATION_TOLERANCE_PCT = 2.0
 ASPECT = 1.6
 ASPECT_TOLERANCE = 0.02
 MIN_HALO_UM = 20.0
@@ -30,6 +33,8 @@ MACRO_ROLES = {
     "u_frame_pong": ("upper", "N"),
     "u_acc_mag": ("upper", "N"),
 }
+# Memory pair of each role in the one-lane column, from the south: accumulators, then frame buffers
+COLUMN_PAIRS = {"u_acc_cross": "acc", "u_acc_mag": "acc", "u_frame_ping": "frame", "u_frame_pong": "frame"}
 SYNC_FIRST_STAGES = ["*u_sync_*stage1*", "*u_rst_sync_*stage1*"]
 BUFFER_CELLS = ["sg13g2_buf_*", "sg13g2_dlygate*"]
 
@@ -44,16 +49,17 @@ class Report:
             self.misses.append(f"{group}: {text}")
 
 
-def read_settings(path):
-    """Read the plain `set NAME VALUE` lines of the flow settings."""
+def read_settings(paths):
+    """Read the plain `set NAME VALUE` lines of the flow settings, file by file, so that a later value wins."""
     values = {}
-    text = open(path).read()
-    for match in re.finditer(r"^set\s+(\w+)\s+(\{[^}]*\}|\S+)\s*$", text, re.M):
-        name, value = match.groups()
-        value = value.strip("{}")
-        value = re.sub(r"\$::env\((\w+)\)", lambda m: os.environ.get(m.group(1), ""), value)
-        value = re.sub(r"\$\{?(\w+)\}?", lambda m: values.get(m.group(1), m.group(0)), value)
-        values[name] = value
+    for path in paths:
+        text = open(path).read()
+        for match in re.finditer(r"^set\s+(\w+)\s+(\{[^}]*\}|\S+)\s*$", text, re.M):
+            name, value = match.groups()
+            value = value.strip("{}")
+            value = re.sub(r"\$::env\((\w+)\)", lambda m: os.environ.get(m.group(1), ""), value)
+            value = re.sub(r"\$\{?(\w+)\}?", lambda m: values.get(m.group(1), m.group(0)), value)
+            values[name] = value
     return values
 
 
@@ -185,11 +191,17 @@ def macro_names(layout):
     return sorted(name for name, component in layout.components.items() if component[0].startswith("RM_IHPSG13_"))
 
 
-def check_settings(report, settings):
+def check_settings(report, settings, top):
     group = "settings"
     core = (float(settings.get("core_width", 0)), float(settings.get("core_height", 0)))
-    report.check(group, core == FROZEN_CORE_UM,
-                 f"core {core[0]:.2f} x {core[1]:.2f} um against the frozen {FROZEN_CORE_UM[0]:.2f} x {FROZEN_CORE_UM[1]:.2f}")
+    frozen = FROZEN_CORE_UM.get(top)
+    if frozen:
+        report.check(group, core == frozen,
+                     f"core {core[0]:.2f} x {core[1]:.2f} um against the frozen {frozen[0]:.2f} x {frozen[1]:.2f}")
+    else:
+        aspect = core[0] / core[1] if core[1] else 0.0
+        report.check(group, abs(aspect - ASPECT) <= ASPECT_TOLERANCE,
+                     f"core {core[0]:.2f} x {core[1]:.2f} um, aspect {aspect:.3f} against {ASPECT}")
     report.check(group, float(settings.get("macro_halo", 0)) >= MIN_HALO_UM,
                  f"macro_halo {settings.get('macro_halo')} um, at least {MIN_HALO_UM}")
     report.check(group, int(settings.get("scan_chains", 0)) == CHAINS,
@@ -202,26 +214,28 @@ def check_settings(report, settings):
                  f"signal layers {low} to {high} within {SIGNAL_LAYERS[0]} to {SIGNAL_LAYERS[-1]}")
 
 
-def die_area_limit():
-    with open(LIMITS_FILE, "rb") as limits_file:
-        limits = tomllib.load(limits_file)
+def die_area_limit(limits_file):
+    with open(limits_file, "rb") as stream:
+        limits = tomllib.load(stream)
     bounds = [goal["max"] for goal in limits.get("goal", []) if goal.get("figure") == "die_area_um2"]
     if len(bounds) != 1:
-        raise SystemExit(f"check_floorplan: {LIMITS_FILE} has {len(bounds)} die_area_um2 goals, expected 1")
+        raise SystemExit(f"check_floorplan: {limits_file} has {len(bounds)} die_area_um2 goals, expected 1")
     return float(bounds[0])
 
 
-def check_outline(report, layout, sizes):
+def check_outline(report, layout, sizes, top, limits_file):
     group = "outline"
     core = core_box(layout, sizes)
     width, height = core[2] - core[0], core[3] - core[1]
-    report.check(group, abs(width - FROZEN_CORE_UM[0]) < 0.005 and abs(height - FROZEN_CORE_UM[1]) < 0.005,
-                 f"core {width:.2f} x {height:.2f} um against the frozen {FROZEN_CORE_UM[0]:.2f} x {FROZEN_CORE_UM[1]:.2f}")
+    frozen = FROZEN_CORE_UM.get(top)
+    if frozen:
+        report.check(group, abs(width - frozen[0]) < 0.005 and abs(height - frozen[1]) < 0.005,
+                     f"core {width:.2f} x {height:.2f} um against the frozen {frozen[0]:.2f} x {frozen[1]:.2f}")
     report.check(group, abs(width / height - ASPECT) <= ASPECT_TOLERANCE,
                  f"core aspect {width / height:.3f} against {ASPECT}")
     report.check(group, width > height, "long edge on the south")
     die_width, die_height = layout.die[2] - layout.die[0], layout.die[3] - layout.die[1]
-    limit = die_area_limit()
+    limit = die_area_limit(limits_file)
     report.check(group, die_width * die_height <= limit,
                  f"die {die_width:.2f} x {die_height:.2f} um, {die_width * die_height:,.0f} um2, at most {limit:,.0f}")
 
@@ -233,11 +247,61 @@ def check_outline(report, layout, sizes):
             macro_area += master_width * master_height
         else:
             cell_area += master_width * master_height
-    print(f"check_floorplan: {group}: utilization {100.0 * (cell_area + macro_area) / (width * height):.2f}% "
-          f"(cells {cell_area:,.0f} um2, memories {macro_area:,.0f} um2)")
+    utilization = 100.0 * (cell_area + macro_area) / (width * height)
+    text = f"utilization {utilization:.2f}% (cells {cell_area:,.0f} um2, memories {macro_area:,.0f} um2)"
+    if frozen:
+        print(f"check_floorplan: {group}: {text}")
+    else:
+        report.check(group, abs(utilization - START_UTILIZATION_PCT) <= UTILIZATION_TOLERANCE_PCT,
+                     f"{text} against {START_UTILIZATION_PCT:g} +- {UTILIZATION_TOLERANCE_PCT:g}%")
 
 
-def check_macros(report, layout, sizes):
+def check_macros(report, layout, sizes, arrangement, settings):
+    if arrangement == "column":
+        check_column(report, layout, sizes, settings)
+    elif arrangement == "row_pairs":
+        check_row_pairs(report, layout, sizes)
+    else:
+        report.check("macros", False, f"no rules for the memory arrangement {arrangement}")
+
+
+def check_column(report, layout, sizes, settings):
+    """Four memories of one lane in a column against the east edge, as two facing pairs from the south."""
+    group = "macros"
+    names = macro_names(layout)
+    report.check(group, len(names) == 4, f"{len(names)} memories, expected 4")
+    core = core_box(layout, sizes)
+    rows = {}
+    for name in names:
+        component = layout.components[name]
+        role = next((role for role in MACRO_ROLES if role in name), None)
+        if role is None or not re.search(r"g_lane\W*0\W", name):
+            report.check(group, False, f"{name} has no role in lane 0")
+            continue
+        row, orient = MACRO_ROLES[role]
+        report.check(group, component[4] == orient, f"{name} orientation {component[4]}, expected {orient}")
+        report.check(group, component[1] in ("FIXED", "FIRM"), f"{name} is {component[1]}")
+        rows[(COLUMN_PAIRS[role], row)] = (name, component_box(component, sizes))
+    wanted = [("acc", "lower"), ("acc", "upper"), ("frame", "lower"), ("frame", "upper")]
+    if sorted(rows) != sorted(wanted):
+        report.check(group, False, f"memories fill {len(rows)} of the column's 4 places")
+        return
+    order = sorted(rows, key=lambda key: rows[key][1][1])
+    report.check(group, order == wanted, "column from the south: accumulator pair, then frame pair, lower one first")
+    boxes = [box for _, box in rows.values()]
+    report.check(group, max(box[0] for box in boxes) - min(box[0] for box in boxes) < 0.005,
+                 "the four memories stand in one column")
+    street = core[2] - max(box[2] for box in boxes)
+    report.check(group, street <= float(settings.get("street_east", 0)) + 1.0,
+                 f"column {street:.2f} um from the east edge, street_east {settings.get('street_east')}")
+    report.check(group, core[3] - rows[("frame", "upper")][1][3] < 4.0,
+                 f"the frame pair stands {core[3] - rows[('frame', 'upper')][1][3]:.2f} um below the north edge")
+    overlaps = sum(1 for index, box in enumerate(boxes) for other in boxes[index + 1:] if overlap(box, other))
+    report.check(group, overlaps == 0, f"{overlaps} pairs of memories overlap")
+
+
+def check_row_pairs(report, layout, sizes):
+    """Eight memories of two lanes in four rows, each lane's rows facing across its channel."""
     group = "macros"
     names = macro_names(layout)
     report.check(group, len(names) == 8, f"{len(names)} memories, expected 8")
@@ -271,7 +335,7 @@ def check_macros(report, layout, sizes):
     report.check(group, overlaps == 0, f"{overlaps} pairs of memories overlap")
 
 
-def check_keepouts(report, layout, sizes, placed):
+def check_keepouts(report, layout, sizes, placed, arrangement):
     group = "keep-outs"
     core = core_box(layout, sizes)
     halos = []
@@ -285,18 +349,21 @@ def check_keepouts(report, layout, sizes, placed):
     report.check(group, row_hits == 0, f"{row_hits} row pieces inside a {MIN_HALO_UM} um halo")
     hard = [rect for rect, partial, soft in layout.blockages if partial is None and not soft]
     partial = [rect for rect, density, soft in layout.blockages if density is not None]
-    slots = 0
-    memories = [(name, component_box(layout.components[name], sizes)) for name in macro_names(layout)]
-    for name, box in memories:
-        for other_name, other in memories:
-            if other[0] > box[2] and abs(other[1] - box[1]) < 1.0:
-                slot = (box[2], box[1], other[0], box[3])
-                covered = any(rect[0] <= slot[0] + 0.01 and rect[2] >= slot[2] - 0.01 and rect[1] <= slot[1] + 0.01
-                              and rect[3] >= slot[3] - 0.01 for rect in hard)
-                slots += 1
-                report.check(group, covered, f"slot east of {name} is blocked")
-    report.check(group, slots == 4, f"{slots} middle-street slots between memories, expected 4")
-    report.check(group, len(partial) >= 1, f"{len(partial)} partial blockages in the streets' mouths")
+
+    # Block the middle street between the memories of a row, where two stand side by side
+    if arrangement == "row_pairs":
+        slots = 0
+        memories = [(name, component_box(layout.components[name], sizes)) for name in macro_names(layout)]
+        for name, box in memories:
+            for other_name, other in memories:
+                if other[0] > box[2] and abs(other[1] - box[1]) < 1.0:
+                    slot = (box[2], box[1], other[0], box[3])
+                    covered = any(rect[0] <= slot[0] + 0.01 and rect[2] >= slot[2] - 0.01
+                                  and rect[1] <= slot[1] + 0.01 and rect[3] >= slot[3] - 0.01 for rect in hard)
+                    slots += 1
+                    report.check(group, covered, f"slot east of {name} is blocked")
+        report.check(group, slots == 4, f"{slots} middle-street slots between memories, expected 4")
+        report.check(group, len(partial) >= 1, f"{len(partial)} partial blockages in the streets' mouths")
     if placed is None:
         return
     intruders = 0
@@ -401,14 +468,37 @@ def check_layers(report, layout):
     report.check(group, not chip, "supply wires " + ("on " + ", ".join(chip) if chip else "leave TopMetal2 to the chip"))
 
 
+def write_swapped(source, pin_order, path):
+    """Copy a DEF with the places of the first two pins of the hub's order exchanged."""
+    text = open(source).read()
+    places = []
+    for name in pin_order[:2]:
+        match = re.search(rf"^\s*- {re.escape(name)} \+ NET [^;]*?\+ (?:PLACED|FIXED) (\( -?\d+ -?\d+ \))", text, re.M)
+        if not match:
+            print(f"check_floorplan: FAIL {source} has no placed pin {name}")
+            return 1
+        places.append(match)
+    first, second = sorted(places, key=lambda match: match.start(1))
+    text = (text[:first.start(1)] + second.group(1) + text[first.end(1):second.start(1)] + first.group(1)
+            + text[second.end(1):])
+    open(path, "w").write(text)
+    print(f"check_floorplan: wrote {path} with the places of {pin_order[0]} and {pin_order[1]} exchanged")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", required=True, action="append",
+                        help="flow settings; give the block's own file after the shared one, so that its values win")
+    parser.add_argument("--top", default="spd", help="block name")
+    parser.add_argument("--limits", default="signoff/spd.limits.toml", help="the block's locked limits")
     parser.add_argument("--floorplan", help="DEF of the floorplan with the grid, before placement")
     parser.add_argument("--placed", help="DEF after global placement and scan stitching")
     parser.add_argument("--pin-order", help="hub pin order, by default the one that the settings name")
     parser.add_argument("--only", choices=["settings", "outline", "macros", "keepouts", "pins", "scan", "layers"],
                         action="append")
+    parser.add_argument("--write-swapped", metavar="FILE",
+                        help="write a copy of the placed DEF with two south pins exchanged, for the self-test")
     args = parser.parse_args()
 
     def wanted(group):
@@ -417,19 +507,23 @@ def main():
     report = Report()
     settings = read_settings(args.settings)
     pin_order = read_pin_order(args.pin_order or settings["pin_order_file"])
+    if args.write_swapped:
+        return write_swapped(args.placed, pin_order, args.write_swapped)
+    arrangement = settings.get("macro_arrangement", "row_pairs")
     sizes = read_lef_sizes([settings["tech_lef"], settings["cell_lef"], settings["macro_lef"]])
     floorplan = Def(args.floorplan) if args.floorplan else None
     placed = Def(args.placed) if args.placed else None
+    print(f"check_floorplan: {args.top}, settings {' then '.join(args.settings)}, memories as {arrangement}")
     print(f"check_floorplan: floorplan {args.floorplan}, placed {args.placed}")
 
     if wanted("settings"):
-        check_settings(report, settings)
+        check_settings(report, settings, args.top)
     if floorplan and wanted("outline"):
-        check_outline(report, floorplan, sizes)
+        check_outline(report, floorplan, sizes, args.top, args.limits)
     if floorplan and wanted("macros"):
-        check_macros(report, floorplan, sizes)
+        check_macros(report, floorplan, sizes, arrangement, settings)
     if floorplan and wanted("keepouts"):
-        check_keepouts(report, floorplan, sizes, placed)
+        check_keepouts(report, floorplan, sizes, placed, arrangement)
     layout = placed or floorplan
     if layout and wanted("pins"):
         check_pins(report, layout, pin_order)

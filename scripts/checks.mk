@@ -1,4 +1,4 @@
-# Checks of spd that the sign-off command does not make
+# Checks of the block that the sign-off command does not make
 
 CHECKS_DIR ?= $(BUILD)/checks
 FINAL_DIR  ?= $(BUILD)/final
@@ -8,13 +8,13 @@ OPENROAD   ?= openroad
 .PHONY: power power-estimate power-selftest cell-count four-state four-state-selftest check-top-metal check-top-metal-selftest \
         scan-shift scan-shift-selftest ir-drop
 
-# Idle, one-lane and clock-gating figures from the workload, idle and one-lane runs, on the routed block
-# The core period is the speed grade's, which the sign-off targets set in SPD_CORE_PERIOD; by default the
-# 150 MHz grade's, which the constraints also take when it is unset.
+# Idle, one-lane and clock-gating figures from the workload, idle and one-lane runs of the block's bench, on the
+# routed block. The core period is the speed grade's, which the sign-off targets set in SPD_CORE_PERIOD; by
+# default the 150 MHz grade's, which the constraints also take when it is unset.
 SPD_CORE_PERIOD ?= 6.66
-BENCH_DIR ?= tb
-POWER_COMMAND = $(PYTHON) scripts/power.py --simulator "$(SIM_RUN)" --netlist-options="$(SIM_NETLIST_OPTIONS)" \
-    --openroad $(OPENROAD) --sdc $(SDC_FUNC) --period-ns $(SPD_CORE_PERIOD) --file-list $(FILE_LIST) --bench-dir $(BENCH_DIR)
+POWER_COMMAND = $(PYTHON) scripts/power.py --top $(TOP) --lanes $(LANES) --design $(DESIGN) \
+    --simulator "$(SIM_RUN)" --netlist-options="$(SIM_NETLIST_OPTIONS)" --openroad $(OPENROAD) --sdc $(SDC_FUNC) \
+    --period-ns $(SPD_CORE_PERIOD) --file-list $(FILE_LIST) --spef-glob "$(SIGNOFF_OUT)/*/parasitics/typ_1p20V_25C.spef"
 
 power:
 	$(POWER_COMMAND) --out $(CHECKS_DIR)/power --routed-def $(FINAL_DIR)/$(TOP).def
@@ -45,11 +45,11 @@ power-selftest:
 
 # Placed standard cells of the routed block by kind and by unit
 cell-count:
-	$(PYTHON) scripts/cell_count.py $(FINAL_DIR)/$(TOP).def --out $(CHECKS_DIR)/cell_count.txt
+	$(PYTHON) scripts/cell_count.py $(FINAL_DIR)/$(TOP).def --lanes $(LANES) --out $(CHECKS_DIR)/cell_count.txt
 
-# No control output unknown after both resets, from power-up
+# No control output unknown after both resets, from power-up, and the block's ID read back
 four-state:
-	SIM_RUN="$(SIM_RUN)" bash scripts/four_state.sh $(CHECKS_DIR)/four_state $(FILE_LIST)
+	SIM_RUN="$(SIM_RUN)" bash scripts/four_state.sh $(CHECKS_DIR)/four_state $(FILE_LIST) $(TOP) $(BLOCK_ID)
 
 # The reset check must refuse a copy of the RTL whose cfg_ack flop has lost its reset
 FOUR_STATE_BAD := $(CHECKS_DIR)/four_state_selftest
@@ -61,7 +61,7 @@ four-state-selftest:
 	@! cmp -s rtl/spd_cfg_port.sv $(FOUR_STATE_BAD)/rtl/spd_cfg_port.sv \
 	    || { echo "four-state-selftest: the reset line was not found"; exit 1; }
 	@sed "s|^rtl/|$(FOUR_STATE_BAD)/rtl/|" $(FILE_LIST) > $(FOUR_STATE_BAD)/files.f
-	@if SIM_RUN="$(SIM_RUN)" bash scripts/four_state.sh $(FOUR_STATE_BAD)/run $(FOUR_STATE_BAD)/files.f \
+	@if SIM_RUN="$(SIM_RUN)" bash scripts/four_state.sh $(FOUR_STATE_BAD)/run $(FOUR_STATE_BAD)/files.f $(TOP) $(BLOCK_ID) \
 	    > $(FOUR_STATE_BAD)/selftest.log 2>&1; then \
 	    cat $(FOUR_STATE_BAD)/selftest.log; echo "four-state-selftest: the check passed a bad input"; exit 1; fi
 	@grep -q "unknown: .*cfg_ack x" $(FOUR_STATE_BAD)/selftest.log \
@@ -89,7 +89,7 @@ check-top-metal-selftest:
 # A pattern through each of the eight chains, on the final netlist or, until it exists, the stitched one
 SCAN_NETLIST ?= $(firstword $(wildcard $(FINAL_DIR)/$(TOP).v) $(PLACE_NETLIST))
 scan-shift:
-	$(PYTHON) scripts/scan_shift.py --netlist $(SCAN_NETLIST) --reference $(PLACE_NETLIST) \
+	$(PYTHON) scripts/scan_shift.py --top $(TOP) --netlist $(SCAN_NETLIST) --reference $(PLACE_NETLIST) \
 	    --out $(CHECKS_DIR)/scan_shift --simulator "$(SIM_RUN)" --netlist-options="$(SIM_NETLIST_OPTIONS)"
 
 # The shift check must refuse a netlist with two links of chain 3 swapped
@@ -98,7 +98,7 @@ scan-shift-selftest:
 	@echo "scan-shift-selftest: $(SCAN_NETLIST) with two links of chain 3 swapped"
 	@mkdir -p $(SCAN_BAD)
 	@$(PYTHON) tests/scan_shift/swap_links.py $(SCAN_NETLIST) $(SCAN_BAD)/$(TOP)_swapped.v
-	@if $(PYTHON) scripts/scan_shift.py --netlist $(SCAN_BAD)/$(TOP)_swapped.v --reference $(PLACE_NETLIST) \
+	@if $(PYTHON) scripts/scan_shift.py --top $(TOP) --netlist $(SCAN_BAD)/$(TOP)_swapped.v --reference $(PLACE_NETLIST) \
 	    --out $(SCAN_BAD)/run --simulator "$(SIM_RUN)" --netlist-options="$(SIM_NETLIST_OPTIONS)" \
 	    > $(SCAN_BAD)/selftest.log 2>&1; then \
 	    cat $(SCAN_BAD)/selftest.log; echo "scan-shift-selftest: the check passed a bad input"; exit 1; fi
@@ -145,7 +145,7 @@ POWER_BREAKDOWN_EXPECT_MW ?=
 POWER_BREAKDOWN_OUT       ?= $(CHECKS_DIR)/power_breakdown.rst
 .PHONY: power-breakdown power-breakdown-selftest clock-edges clock-edges-selftest
 power-breakdown:
-	$(PYTHON) scripts/power_breakdown.py "$(POWER_BREAKDOWN_LABEL)=$(POWER_BREAKDOWN_TSV)" \
+	$(PYTHON) scripts/power_breakdown.py "$(POWER_BREAKDOWN_LABEL)=$(POWER_BREAKDOWN_TSV)" --lanes $(LANES) \
 	    --def $(POWER_BREAKDOWN_DEF) $(if $(POWER_BREAKDOWN_EXPECT_MW),--expect-mw $(POWER_BREAKDOWN_EXPECT_MW)) \
 	    --out $(POWER_BREAKDOWN_OUT)
 
@@ -159,7 +159,8 @@ define refused
 endef
 
 # The breakdown must pass a small table that sums to 5.40 mW, and refuse it with a row removed, an unparsable
-# row, an instance of no unit, a missing column, or a repair buffer on a clock net of its layout
+# row, an instance of no unit, a missing column, a repair buffer on a clock net of its layout, or a second lane's
+# instance in a one-lane block
 POWER_BREAKDOWN_BAD := $(CHECKS_DIR)/power_breakdown_selftest
 power-breakdown-selftest:
 	@mkdir -p $(POWER_BREAKDOWN_BAD)
@@ -196,6 +197,10 @@ power-breakdown-selftest:
 	@sed 's/phase_q D ) ;/phase_q CLK ) + USE CLOCK ;/' $(POWER_BREAKDOWN_BAD)/good.def > $(POWER_BREAKDOWN_BAD)/repair_on_clock.def
 	$(call refused,power-breakdown-selftest,$(POWER_BREAKDOWN_BAD),repair_on_clock,\
 	    scripts/power_breakdown.py $(POWER_BREAKDOWN_BAD)/good.tsv --def $(POWER_BREAKDOWN_BAD)/repair_on_clock.def,1 buffer)
+	@{ cat $(POWER_BREAKDOWN_BAD)/good.tsv; printf 'g_lane[1].u_lane.u_fft._5_\tsg13g2_nand2_1\t1.0e-5\t0\t0\t1.0e-5\n'; } \
+	    > $(POWER_BREAKDOWN_BAD)/second_lane.tsv
+	$(call refused,power-breakdown-selftest,$(POWER_BREAKDOWN_BAD),second_lane,\
+	    scripts/power_breakdown.py $(POWER_BREAKDOWN_BAD)/second_lane.tsv --lanes 1,no unit rule matches instance g_lane\[1\])
 	@echo "power-breakdown-selftest: refused as expected"
 
 # Rising edges at the flops' clock pins against those of their clock port, by unit, in the workload dump of make power
@@ -203,7 +208,7 @@ CLOCK_EDGES_VCD     ?= $(CHECKS_DIR)/power/workload.vcd
 CLOCK_EDGES_WORKERS ?= 4
 CLOCK_EDGES_OUT     ?= $(CHECKS_DIR)/clock_edges.rst
 clock-edges:
-	$(PYTHON) scripts/clock_edges.py $(CLOCK_EDGES_VCD) --workers $(CLOCK_EDGES_WORKERS) --out $(CLOCK_EDGES_OUT)
+	$(PYTHON) scripts/clock_edges.py $(CLOCK_EDGES_VCD) --top $(TOP) --workers $(CLOCK_EDGES_WORKERS) --out $(CLOCK_EDGES_OUT)
 
 # The count must give 50% to a flop whose gate opens for two of four edges, and refuse a dump without its
 # window's end and a dump where a clock pin goes unknown
@@ -239,3 +244,23 @@ spare-resets-selftest:
 	$(call refused,spare-resets-selftest,$(SPARE_RESETS_BAD),tied,\
 	    scripts/spare_resets.py $(SPARE_RESETS_BAD)/tied.def,spare flops do not take the synchronized core reset)
 	@echo "spare-resets-selftest: refused as expected"
+
+# Top level of the one-lane block, generated from rtl/spd.sv
+ONE_LANE_TOP     := $(PYTHON) scripts/one_lane_top.py --source rtl/spd.sv
+ONE_LANE_TOP_BAD := $(CHECKS_DIR)/one_lane_top_selftest
+.PHONY: one-lane-top one-lane-top-check one-lane-top-selftest
+one-lane-top:
+	$(ONE_LANE_TOP) --out rtl/spd_one_lane.sv
+
+one-lane-top-check:
+	$(ONE_LANE_TOP) --out rtl/spd_one_lane.sv --check
+
+# The check must refuse a copy of the one-lane top with a line edited by hand
+one-lane-top-selftest:
+	@mkdir -p $(ONE_LANE_TOP_BAD)
+	@sed 's/^\(\s*parameter int LANES = \)1/\12/' rtl/spd_one_lane.sv > $(ONE_LANE_TOP_BAD)/spd_one_lane.sv
+	@! cmp -s rtl/spd_one_lane.sv $(ONE_LANE_TOP_BAD)/spd_one_lane.sv \
+	    || { echo "one-lane-top-selftest: the lane count line was not found"; exit 1; }
+	$(call refused,one-lane-top-selftest,$(ONE_LANE_TOP_BAD),hand_edited,\
+	    scripts/one_lane_top.py --source rtl/spd.sv --out $(ONE_LANE_TOP_BAD)/spd_one_lane.sv --check,differs from a fresh copy)
+	@echo "one-lane-top-selftest: refused as expected"

@@ -3,7 +3,9 @@
 set -u
 cd "$(dirname "$0")/.."
 
+one="make BLOCK=spd_one_lane"
 steps=(
+    # Two-lane block
     "model:make model"
     "function:make signoff-function"
     "function-150:make signoff-function-150"
@@ -16,6 +18,19 @@ steps=(
     "early:make signoff-early"
     "floorplan:make check-floorplan"
     "floorplan-selftest:make check-floorplan-selftest"
+
+    # One-lane block: configurations, design and bench at both grades
+    "one-lane-function:${one} signoff-bench"
+    "one-lane-function-150:${one} signoff-function-150"
+
+    # One-lane block: reference model, coverage and mutants
+
+    # One-lane block: layout through global placement with its stage checks, then its own checks
+    "one-lane-flow:${one} place"
+    "one-lane-equivalence:${one} equivalence"
+    "one-lane-early:${one} signoff-early"
+    "one-lane-floorplan:${one} check-floorplan"
+    "one-lane-floorplan-selftest:${one} check-floorplan-selftest"
 )
 
 passed=0

@@ -220,7 +220,8 @@ def count_edges(path, vcd, codes, end_code, workers):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("vcd", help="gate-level activity of the workload run")
-    parser.add_argument("--netlist", help="the netlist that was simulated; by default spd_netlist.v beside the dump")
+    parser.add_argument("--top", default="spd", help="block name")
+    parser.add_argument("--netlist", help="the netlist that was simulated; by default TOP_netlist.v beside the dump")
     parser.add_argument("--dut-scope", default="power_tb_top.bench.dut")
     parser.add_argument("--window-end", default="window_end")
     parser.add_argument("--label", default="workload run")
@@ -228,7 +229,7 @@ def main():
     parser.add_argument("--out", help="write the table here as well")
     args = parser.parse_args()
 
-    netlist = args.netlist or str(Path(args.vcd).parent / "spd_netlist.v")
+    netlist = args.netlist or str(Path(args.vcd).parent / f"{args.top}_netlist.v")
     try:
         say(f"reading {netlist}")
         ports, drivers, flops = read_netlist(netlist)

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Hand-off package of spd for the chip."""
+"""Hand-off package of a block for the chip."""
 
 import argparse
 import datetime
@@ -77,9 +77,9 @@ def read_report(path):
     return report
 
 
-def check_layout(report, final):
+def check_layout(report, final, top):
     inputs = report.get("inputs", {}) if report else {}
-    for name in ["spd.def", "spd.gds"]:
+    for name in [f"{top}.def", f"{top}.gds"]:
         path = final / name
         key = os.path.relpath(path)
         if not path.is_file():
@@ -93,7 +93,7 @@ def check_layout(report, final):
             say(f"{key} is the layout sign-off judged (sha256 {inputs[key][:12]})")
 
 
-def check_views(report, views, final):
+def check_views(report, views, final, top):
     """Every file that the views were made from is unchanged, and the DEF and constraints are the signed-off ones."""
     inputs = report.get("inputs", {}) if report else {}
     stamp = views / "inputs.sha"
@@ -106,7 +106,7 @@ def check_views(report, views, final):
         listed[path] = digest
         if not Path(path).is_file() or sha256(path) != digest:
             fail("views", f"{path} changed since the views were made")
-    definition = os.path.relpath(final / "spd.def")
+    definition = os.path.relpath(final / f"{top}.def")
     if definition not in listed:
         fail("views", f"the views' stamp {stamp} does not name {definition}")
     elif inputs.get(definition) != listed[definition]:
@@ -117,8 +117,8 @@ def check_views(report, views, final):
                 say(f"note: {path} is not among the sign-off report's inputs, so only the views' stamp covers it")
             elif inputs[path] != digest:
                 fail("views", f"the views were made from another {path} than sign-off judged")
-    copy = views / "spd.gds"
-    key = os.path.relpath(final / "spd.gds")
+    copy = views / f"{top}.gds"
+    key = os.path.relpath(final / f"{top}.gds")
     if copy.is_file() and key in inputs and sha256(copy) != inputs[key]:
         fail("views", f"{copy} is not the GDS that sign-off judged")
     say(f"views' stamp {stamp}: {len(listed)} files unchanged")
@@ -155,10 +155,11 @@ def source_provenance(report):
 # Files of the hand-off
 
 def collect_files(args, out):
-    names = ["spd.gds", "spd.lef", "spd.v"]
-    names += [f"spd_{mode}_{corner}.lib" for mode in args.modes for corner in args.corners]
-    names += [f"spd_{corner}.spef" for corner in args.corners]
-    names += [f"spd_{mode}.sdc" for mode in args.modes]
+    top = args.top
+    names = [f"{top}.gds", f"{top}.lef", f"{top}.v"]
+    names += [f"{top}_{mode}_{corner}.lib" for mode in args.modes for corner in args.corners]
+    names += [f"{top}_{corner}.spef" for corner in args.corners]
+    names += [f"{top}_{mode}.sdc" for mode in args.modes]
     copied = []
     for name in names:
         source = args.views / name
@@ -181,16 +182,20 @@ def power_figures(args, report, out, provenance):
     power_file = args.power / "power.txt"
     layout = args.power / "layout.def"
     found = {}
+    unjudged = {}
     if not power_file.is_file():
         fail("power", f"{power_file} is missing")
     else:
         text = power_file.read_text()
         for name in POWER_FIGURES:
-            match = re.search(rf"^{name} ([0-9.]+)", text, re.M)
-            if match:
+            match = re.search(rf"^{name} ([0-9.]+|none)( not judged \((.*)\))?", text, re.M)
+            if match and match.group(1) != "none":
                 found[name] = float(match.group(1))
-            else:
+            elif not match or not match.group(2):
                 fail("power", f"{power_file} has no figure {name}")
+            if match and match.group(2):
+                unjudged[name] = match.group(3)
+                say(f"power: {name} {match.group(1)} is not judged: {match.group(3)}")
         for line in text.splitlines():
             if "FAIL" in line:
                 fail("power", f"{power_file}: {line}")
@@ -201,7 +206,7 @@ def power_figures(args, report, out, provenance):
             fail("power", f"{power_file} gives no core period")
         elif period is None or abs(float(match.group(1)) - period) > 1e-6:
             fail("power", f"{power_file} ran at {match.group(1)} ns, the sign-off report at {period} ns")
-        definition = os.path.relpath(args.final / "spd.def")
+        definition = os.path.relpath(args.final / f"{args.top}.def")
         signed = (report or {}).get("inputs", {}).get(definition)
         if not layout.is_file():
             fail("power", f"{layout}, the layout that the power run read, is missing")
@@ -213,11 +218,17 @@ def power_figures(args, report, out, provenance):
               "idle_pct": ("idle, share of the workload's standard-cell power", "%"),
               "one_lane_pct": ("one lane, share of the workload's standard-cell power", "%"),
               "gated_flops_pct": ("flops behind a clock gate", "%")}
-    for name, value in found.items():
+    for name in POWER_FIGURES:
+        if name not in found and name not in unjudged:
+            continue
         label, unit = labels[name]
-        rows.append([label, f"{value:.2f} {unit}" if unit == "mW" else f"{value:.1f} {unit}", "power run",
-                     f"power.txt figure {name}"])
-    lines = ["Power figures of spd", "====================", "",
+        value = found.get(name)
+        text = "none" if value is None else f"{value:.2f} {unit}" if unit == "mW" else f"{value:.1f} {unit}"
+        if name in unjudged:
+            text += f", not judged ({unjudged[name]})"
+        rows.append([label, text, "power run", f"power.txt figure {name}"])
+    title = f"Power figures of {args.top}"
+    lines = [title, "=" * len(title), "",
               f"Generated by scripts/handoff.py at {provenance['run']}.", ""]
     lines += simple_table(["Figure", "Value", "Run", "Source"], rows)
     parasitics = "unknown parasitics"
@@ -227,7 +238,7 @@ def power_figures(args, report, out, provenance):
     version = report.get("version") if report else "unknown"
     release = "yes" if report and report.get("release") else "no"
     lines += ["", "Runs", "----", "",
-              f"The sign-off figures come from ``signoff run signoff/{(report or {}).get('name', 'spd')}.toml``, "
+              f"The sign-off figures come from ``signoff run signoff/{(report or {}).get('name', args.top)}.toml``, "
               f"report {args.report} "
               f"(version {version}, release run {release}). The tracked inputs of that report equal the files "
               f"of {provenance['signed_commit']}.", "",
@@ -237,8 +248,8 @@ def power_figures(args, report, out, provenance):
     (out / "power.rst").write_text("\n".join(lines) + "\n")
 
 
-def pin_list(final, out):
-    definition = final / "spd.def"
+def pin_list(final, out, top):
+    definition = final / f"{top}.def"
     text = definition.read_text() if definition.is_file() else ""
     units = re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M)
     outline = re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text, re.M)
@@ -295,7 +306,7 @@ def pin_list(final, out):
 
 def check_parasitics(args, corners):
     """The corner files may differ in their capacitance unit alone."""
-    paths = [args.views / f"spd_{corner}.spef" for corner in corners]
+    paths = [args.views / f"{args.top}_{corner}.spef" for corner in corners]
     if not all(path.is_file() for path in paths):
         return
     streams = [open(path) for path in paths]
@@ -402,7 +413,7 @@ def slack_comparison(args, report, out, provenance):
         lines += ["", "The delivered files differ in their capacitance unit alone: "
                   + ", ".join(f"{corner} {unit} PF" for corner, unit in units.items()) + "."]
     signed = args.report.parent / "parasitics" / "typ_1p20V_25C.spef"
-    delivered = args.views / "spd_typ_1p20V_25C.spef"
+    delivered = args.views / f"{args.top}_typ_1p20V_25C.spef"
     if signed.is_file() and delivered.is_file():
         text = compare_extraction(delivered, signed)
         lines += [text]
@@ -473,7 +484,7 @@ def model_comparison(args, out, provenance):
     driver = {}
     for mode in args.modes:
         for corner in args.corners:
-            figures = read_port_figures(args.view_work / f"spd_{mode}_{corner}", True)
+            figures = read_port_figures(args.view_work / f"{args.top}_{mode}_{corner}", True)
             figures.update(read_port_figures(args.checks / f"model_{mode}_{corner}", False))
             clocks = sorted({key[4] for key in figures})
             for group in sorted({key[1] for key in figures}):
@@ -525,8 +536,8 @@ def model_comparison(args, out, provenance):
     say(f"model_comparison.rst: {len(rows)} rows")
 
 
-def manifest(out, provenance, command):
-    lines = ["spd hand-off", "",
+def manifest(out, top, provenance, command):
+    lines = [f"{top} hand-off", "",
              f"commit: {provenance['commit']}",
              f"work tree: {provenance['tree']}",
              f"command: {command}",
@@ -543,6 +554,7 @@ def manifest(out, provenance, command):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--top", default="spd", help="block name, the stem of its files and its cell name")
     parser.add_argument("--out", type=Path, required=True)
     parser.add_argument("--report", type=Path, required=True, help="the sign-off command's report.json")
     parser.add_argument("--final", type=Path, required=True, help="folder of the final DEF and GDS")
@@ -574,8 +586,8 @@ def main():
 
     # Sign-off report, layout and views
     report = read_report(args.report)
-    check_layout(report, args.final)
-    check_views(report, args.views, args.final)
+    check_layout(report, args.final, args.top)
+    check_views(report, args.views, args.final, args.top)
     if report:
         try:
             paths, changed, matching = source_provenance(report)
@@ -596,10 +608,10 @@ def main():
     # Files, figures and comparisons
     collect_files(args, args.out)
     power_figures(args, report, args.out, provenance)
-    pin_list(args.final, args.out)
+    pin_list(args.final, args.out, args.top)
     slack_comparison(args, report, args.out, provenance)
     model_comparison(args, args.out, provenance)
-    manifest(args.out, provenance, " ".join(sys.argv))
+    manifest(args.out, args.top, provenance, " ".join(sys.argv))
 
     if failures:
         say(f"FAIL, {len(failures)} problems, see {args.out / 'manifest.txt'}")

@@ -1,10 +1,11 @@
 #!/usr/bin/env python3
-"""Idle, one-lane and clock-gating figures of spd."""
+"""Idle, one-lane and clock-gating figures of a block."""
 
 import argparse
 import concurrent.futures
 import filecmp
 import glob
+import json
 import os
 import re
 import shlex
@@ -13,10 +14,11 @@ import subprocess
 import sys
 from pathlib import Path
 
-RUNS = ["workload", "idle", "one_lane"]
+POWER_RUNS = ["workload", "idle", "one_lane"]
 LIMITS = {"idle_pct": 15.0, "one_lane_pct": 60.0, "gated_flops_pct": 85.0}
 SRAM = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 SCOPE_TOP = "power_tb_top"
+HARNESS_BENCH = re.compile(r"^(\s*)\w+(\s+bench\s*\(\s*\)\s*;)", re.M)
 
 
 def say(text):
@@ -66,6 +68,34 @@ def bench_errors(text):
     return [line for line in text.splitlines() if line.startswith("ERROR") or "BENCH FAIL" in line]
 
 
+def bench_runs(design_file, lanes):
+    """Bench top, its defines and files, and the power runs that the design's bench lists as plain +test runs."""
+    try:
+        bench = json.loads(Path(design_file).read_text())["bench"]
+        top, files, plusargs = bench["top"], bench["files"], bench["plusargs"]
+        defines = [f"-D{name}={value}" for name, value in bench.get("defines", {}).items()]
+    except (OSError, ValueError, KeyError, TypeError, AttributeError) as error:
+        fail(f"the bench of {design_file} cannot be read: {error}")
+    if bench.get("inc"):
+        fail(f"the bench of {design_file} names include folders, which this script does not pass on")
+    listed = {entry.split("=", 1)[1] for entry in plusargs if re.fullmatch(r"\+test=\w+", entry)}
+    wanted = POWER_RUNS if lanes > 1 else ["workload", "idle"]
+    missing = [run for run in wanted if run not in listed]
+    if missing:
+        fail(f"the bench of {design_file} lists no run {', '.join(missing)}")
+    runs = [run for run in POWER_RUNS if run in wanted or run in listed]
+    return top, defines, files, runs
+
+
+def write_harness(source, bench_top, path):
+    """Copy the power harness with the bench's top module in place of the one it names."""
+    text, count = HARNESS_BENCH.subn(rf"\g<1>{bench_top}\g<2>", Path(source).read_text())
+    if count != 1:
+        fail(f"{source} holds {count} bench instances, expected one")
+    path.write_text(text)
+    return path
+
+
 def pick_layout(args):
     if args.placed_estimate:
         if not Path(args.placed_estimate).is_file():
@@ -93,6 +123,10 @@ def pick_parasitics(args, layout, routed):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--top", default="spd", help="block name")
+    parser.add_argument("--lanes", type=int, default=2, help="lanes of the block")
+    parser.add_argument("--design", default="design.json", help="design file whose bench gives the runs")
+    parser.add_argument("--harness", default="tests/power/power_tb_top.sv", help="activity harness around the bench")
     parser.add_argument("--simulator", required=True, help="command that compiles and runs a file list")
     parser.add_argument("--netlist-options", default="", help="simulator options for a gate-level netlist")
     parser.add_argument("--openroad", default="openroad")
@@ -105,7 +139,6 @@ def main():
     parser.add_argument("--period-ns", type=float, required=True,
                         help="core clock period of the speed grade, for the bench runs and the constraints")
     parser.add_argument("--file-list", default="rtl/files.f")
-    parser.add_argument("--bench-dir", default="tb", help="folder of the bench's files")
     parser.add_argument("--threads", type=int, default=3)
     parser.add_argument("--sim-timeout", type=int, default=1800)
     args = parser.parse_args()
@@ -115,7 +148,10 @@ def main():
     for stale in list(out.glob("*.vcd")) + [out / "power.txt"]:
         stale.unlink(missing_ok=True)
     models = kit_models()
-    bench = [f"{args.bench_dir}/spd_tb_pkg.sv", f"{args.bench_dir}/spd_tb.sv"]
+    bench_top, defines, bench, runs = bench_runs(args.design, args.lanes)
+    models = defines + models
+    harness = write_harness(args.harness, bench_top, out / "power_tb_top.sv")
+    say(f"{args.top}, {args.lanes} lane(s): runs {', '.join(runs)} of the bench {bench_top} in {args.design}")
     rtl = [line.strip() for line in Path(args.file_list).read_text().splitlines()
            if line.strip() and not line.strip().startswith("#")]
 
@@ -137,7 +173,7 @@ def main():
     say(f"layout {layout} ({kind}), parasitics {spef if spef else 'estimated from the placement'}")
 
     # Write the netlist of that layout
-    netlist = out / "spd_netlist.v"
+    netlist = out / f"{args.top}_netlist.v"
     env = dict(os.environ, POWER_STEP="netlist", POWER_DEF=str(snapshot), POWER_NETLIST=str(netlist))
     code = run_logged([args.openroad, "-exit", "-no_init", "scripts/power.tcl"], out / "netlist.log", 600, env)
     if code != 0 or not netlist.is_file():
@@ -145,11 +181,11 @@ def main():
 
     # Find each run's window on the RTL
     period = f"+period_ns={args.period_ns:g}"
-    say(f"RTL runs {', '.join(RUNS)} for their windows, clk at {args.period_ns:g} ns")
+    say(f"RTL runs {', '.join(runs)} for their windows, clk at {args.period_ns:g} ns")
     windows = {}
     with concurrent.futures.ThreadPoolExecutor(args.threads) as pool:
-        jobs = [pool.submit(simulate, args, run, models + rtl + bench, "spd_tb", [f"+test={run}", period],
-                            out / f"rtl_{run}.log") for run in RUNS]
+        jobs = [pool.submit(simulate, args, run, models + rtl + bench, bench_top, [f"+test={run}", period],
+                            out / f"rtl_{run}.log") for run in runs]
         for job in jobs:
             run, code, text = job.result()
             start, end = figure(text, "window_from_ns"), figure(text, "window_to_ns")
@@ -162,10 +198,10 @@ def main():
 
     # Dump the netlist's activity in each window
     say(f"gate-level runs on the {kind} netlist")
-    gate_files = models + [str(netlist)] + bench + ["tests/power/power_tb_top.sv"]
+    gate_files = models + [str(netlist)] + bench + [str(harness)]
     with concurrent.futures.ThreadPoolExecutor(args.threads) as pool:
         jobs = []
-        for run in RUNS:
+        for run in runs:
             start, end = windows[run]
             plusargs = shlex.split(args.netlist_options) + [
                 f"+test={run}", period, f"+power_from_ns={start}", f"+power_to_ns={end}", f"+power_vcd={out / run}.vcd"]
@@ -190,7 +226,7 @@ def main():
     env = dict(os.environ, POWER_STEP="analysis", POWER_DEF=str(snapshot), POWER_SDC=args.sdc,
                SPD_CORE_PERIOD=f"{args.period_ns:g}",
                POWER_SPEF=str(parasitics) if spef else "", POWER_ROUTED="1" if routed else "0",
-               POWER_RUNS=" ".join(RUNS), POWER_VCD_DIR=str(out))
+               POWER_RUNS=" ".join(runs), POWER_VCD_DIR=str(out))
     log = out / "analysis.log"
     code = run_logged([args.openroad, "-exit", "-no_init", "scripts/power.tcl"], log, 3600, env)
     text = log.read_text(errors="replace")
@@ -205,9 +241,9 @@ def main():
         say(f"{run}: standard cells {float(cells):.3f} mW (clock tree {float(clock):.3f}), "
             f"SRAMs {float(macro):.3f} mW, total {float(total):.3f} mW")
     annotation = re.findall(r"^vcd\s+(\d+)\s*\n\s*unannotated\s+(\d+)", text, re.M)
-    if sorted(power) != sorted(RUNS) or len(annotation) != len(RUNS):
+    if sorted(power) != sorted(runs) or len(annotation) != len(runs):
         fail(f"power analysis gave no figures for every run, see {log}")
-    for run, (annotated, missing) in zip(RUNS, annotation):
+    for run, (annotated, missing) in zip(runs, annotation):
         share = int(annotated) / max(1, int(annotated) + int(missing))
         if share < 0.95:
             fail(f"{run}: activity on only {100 * share:.1f}% of the pins")
@@ -218,10 +254,11 @@ def main():
         fail("the workload gives no standard-cell power")
 
     # Judge the figures
+    # With one lane the full load is one lane, so the one-lane share has no bar and is only reported.
     flops, gated = int(gating.group(1)), int(gating.group(2))
     figures = {
         "idle_pct": 100 * power["idle"] / power["workload"],
-        "one_lane_pct": 100 * power["one_lane"] / power["workload"],
+        "one_lane_pct": 100 * power["one_lane"] / power["workload"] if "one_lane" in power else None,
         "gated_flops_pct": 100 * gated / flops,
     }
     say(f"{gated} of {flops} flops are clocked through clock gates"
@@ -229,9 +266,13 @@ def main():
     misses = 0
     lines = [f"layout {layout} ({kind})", f"parasitics {spef if spef else 'estimated from the placement'}",
              f"core period {args.period_ns:g} ns"]
-    for run in RUNS:
+    for run in runs:
         lines.append(f"{run}_std_cell_mw {power[run]:.4f} window {windows[run][0]:.1f} {windows[run][1]:.1f} ns")
     for name, value in figures.items():
+        if name == "one_lane_pct" and args.lanes == 1:
+            reason = "full load is one lane" + ("" if value is not None else ", and the bench has no one_lane run")
+            lines.append(f"{name} {'none' if value is None else f'{value:.1f}'} not judged ({reason})")
+            continue
         limit = LIMITS[name]
         good = value >= limit if name == "gated_flops_pct" else value <= limit
         misses += not good

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Power of spd by unit and by cell kind."""
+"""Power of a block by unit and by cell kind."""
 
 import argparse
 import math
@@ -16,21 +16,7 @@ TOLERANCE_MW = 0.01
 # stops the script. The tree builder names its buffers clkbuf_*, and the clock tree script adds a buffer ahead
 # of a lane's memory gates where their trunk has too many loads (lane1_memory_trunk30883). Repair, hold, port
 # and ECO buffers and the gates that timing repair remapped carry only a counter, so they are told apart by name.
-UNIT_RULES = [
-    ("SRAMs", "cell", rf"{SRAM}$"),
-    ("spare cells", "name", r"spare_"),
-    ("clock tree", "name", r"(clkbuf_|lane\d_memory_trunk\d*$)"),
-    ("physical cells", "name", r"(FILLER_\d+_\d+|ANTENNA_\d+)$"),
-    ("lane 0 zoom", "name", r"g_lane\[0\]\.u_zoom\."),
-    ("lane 1 zoom", "name", r"g_lane\[1\]\.u_zoom\."),
-    ("lane 0 FFT", "name", r"g_lane\[0\]\.u_lane\.u_fft\."),
-    ("lane 0 accumulate", "name", r"g_lane\[0\]\.u_lane\.u_accum\."),
-    ("lane 0 coherence", "name", r"g_lane\[0\]\.u_lane\.u_coherence\."),
-    ("lane 0 rest", "name", r"g_lane\[0\]\.u_lane\."),
-    ("lane 1 FFT", "name", r"g_lane\[1\]\.u_lane\.u_fft\."),
-    ("lane 1 accumulate", "name", r"g_lane\[1\]\.u_lane\.u_accum\."),
-    ("lane 1 coherence", "name", r"g_lane\[1\]\.u_lane\.u_coherence\."),
-    ("lane 1 rest", "name", r"g_lane\[1\]\.u_lane\."),
+SHARED_RULES = [
     ("register file", "name", r"u_regfile\."),
     ("sequencer", "name", r"u_sequencer\."),
     ("record arbiter", "name", r"u_records\."),
@@ -42,6 +28,24 @@ UNIT_RULES = [
     ("repair and port buffers", "name",
      r"(rebuffer|fanout|load_slew|max_cap|hold|input|output|remap|memory_drive)\d+$"),
 ]
+
+
+# A block of one lane has no rules for lane 1, so an instance of a second lane stops the script too.
+def unit_rules(lanes):
+    rules = [
+        ("SRAMs", "cell", rf"{SRAM}$"),
+        ("spare cells", "name", r"spare_"),
+        ("clock tree", "name", r"(clkbuf_|lane\d_memory_trunk\d*$)"),
+        ("physical cells", "name", r"(FILLER_\d+_\d+|ANTENNA_\d+)$"),
+    ]
+    rules += [(f"lane {lane} zoom", "name", rf"g_lane\[{lane}\]\.u_zoom\.") for lane in range(lanes)]
+    for lane in range(lanes):
+        rules += [(f"lane {lane} FFT", "name", rf"g_lane\[{lane}\]\.u_lane\.u_fft\."),
+                  (f"lane {lane} accumulate", "name", rf"g_lane\[{lane}\]\.u_lane\.u_accum\."),
+                  (f"lane {lane} coherence", "name", rf"g_lane\[{lane}\]\.u_lane\.u_coherence\."),
+                  (f"lane {lane} rest", "name", rf"g_lane\[{lane}\]\.u_lane\.")]
+    return rules + SHARED_RULES
+
 
 # Kind of an instance, by cell. Clock tree buffers are the buffers and inverters of the clock tree unit.
 # Other logic lists the combinational families of the library, so a latch or any cell not named here stops
@@ -60,10 +64,21 @@ KIND_RULES = [
 ]
 KINDS = ["flops", "clock gates", CLOCK_TREE_KIND, "other buffers", "delay cells", "other logic", "SRAMs",
          "physical cells"]
-UNITS = ["lane 0 zoom", "lane 1 zoom", "lane 0 FFT", "lane 0 accumulate", "lane 0 coherence", "lane 0 rest",
-         "lane 1 FFT", "lane 1 accumulate", "lane 1 coherence", "lane 1 rest", "register file", "sequencer",
-         "record arbiter", "input stage", "BIST unit", "register port", "top level rest", "SRAMs", "spare cells",
-         "clock tree", "scan enable tree", "repair and port buffers", "physical cells"]
+SHARED_UNITS = ["register file", "sequencer", "record arbiter", "input stage", "BIST unit", "register port",
+                "top level rest", "SRAMs", "spare cells", "clock tree", "scan enable tree", "repair and port buffers",
+                "physical cells"]
+
+
+def unit_order(lanes):
+    """Units in the order of the tables."""
+    units = [f"lane {lane} zoom" for lane in range(lanes)]
+    for lane in range(lanes):
+        units += [f"lane {lane} {part}" for part in ("FFT", "accumulate", "coherence", "rest")]
+    return units + SHARED_UNITS
+
+
+UNIT_RULES = unit_rules(2)
+UNITS = unit_order(2)
 assert sorted(UNITS) == sorted(unit for unit, _, _ in UNIT_RULES)
 
 # Short kind headings of the cross table
@@ -71,6 +86,14 @@ KIND_HEADINGS = {"flops": "flops", "clock gates": "gates", CLOCK_TREE_KIND: "tre
                  "delay cells": "delay", "other logic": "logic", "SRAMs": "SRAMs", "physical cells": "physical"}
 
 COMPILED_UNITS = [(unit, key, re.compile(pattern)) for unit, key, pattern in UNIT_RULES]
+
+
+def set_lanes(lanes):
+    """Take the units of a block with this many lanes."""
+    global UNIT_RULES, UNITS, COMPILED_UNITS
+    UNIT_RULES = unit_rules(lanes)
+    UNITS = unit_order(lanes)
+    COMPILED_UNITS = [(unit, key, re.compile(pattern)) for unit, key, pattern in UNIT_RULES]
 COMPILED_KINDS = [(kind, re.compile(pattern)) for kind, pattern in KIND_RULES]
 
 
@@ -238,7 +261,9 @@ def main():
     parser.add_argument("--expect-mw", type=float, nargs="*", default=[],
                         help="the total each report must give, to within 0.01 mW, in the order of the reports")
     parser.add_argument("--def", dest="def_file", help="check the clock tree rule against this layout's clock nets")
+    parser.add_argument("--lanes", type=int, default=2, help="lanes of the block")
     args = parser.parse_args()
+    set_lanes(args.lanes)
 
     if args.expect_mw and len(args.expect_mw) != len(args.reports):
         parser.error("give one --expect-mw figure per report")

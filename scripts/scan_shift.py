@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Scan shift through every chain of spd."""
+"""Scan shift through every chain of a block."""
 
 import argparse
 import os
@@ -18,6 +18,8 @@ SCAN_FLOP = re.compile(r"^sg13g2_sdf")
 SPARE_PREFIX = "spare_"
 # Pattern bits that must arrive behind the chain's length
 TAIL_BITS = 96
+HARNESS = "tests/scan_shift/scan_shift_tb.sv"
+HARNESS_DUT = re.compile(r"^(\s*)\w+(\s+dut\s*\(\.\*\)\s*;)", re.M)
 
 
 def say(text):
@@ -148,6 +150,7 @@ def main():
     refs = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2/libs.ref"
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", required=True, help="netlist under test")
+    parser.add_argument("--top", default="spd", help="block name, the netlist's top module")
     parser.add_argument("--reference", help="stitched netlist whose chains the netlist must keep")
     parser.add_argument("--out", required=True)
     parser.add_argument("--simulator", required=True, help="command that compiles and runs a file list")
@@ -162,7 +165,8 @@ def main():
               refs / f"sg13g2_sram/verilog/{SRAM}.v",
               refs / "sg13g2_stdcell/verilog/sg13g2_udp.v",
               refs / "sg13g2_stdcell/verilog/sg13g2_stdcell.v"]
-    for path in [Path(args.netlist)] + lefs + models + ([Path(args.reference)] if args.reference else []):
+    inputs = [Path(args.netlist), Path(HARNESS)] + lefs + models + ([Path(args.reference)] if args.reference else [])
+    for path in inputs:
         if not path.is_file():
             fail(f"{path} is missing")
     outputs = pin_directions(lefs)
@@ -200,9 +204,14 @@ def main():
     # Shift a random pattern through all chains at once
     cycles = max(expected) + TAIL_BITS
     say(f"shifting {cycles} bits through each chain")
+    harness = out / "scan_shift_tb.sv"
+    text, count = HARNESS_DUT.subn(rf"\g<1>{args.top}\g<2>", Path(HARNESS).read_text())
+    if count != 1:
+        fail(f"{HARNESS} holds {count} block instances, expected one")
+    harness.write_text(text)
     list_file = out / "files.f"
     list_file.write_text("\n".join(["-DFUNCTIONAL"] + [str(path) for path in models]
-                                   + [args.netlist, "tests/scan_shift/scan_shift_tb.sv"]) + "\n")
+                                   + [args.netlist, str(harness)]) + "\n")
     command = (shlex.split(args.simulator) + shlex.split(args.netlist_options)
                + ["-f", str(list_file), "--top", "scan_shift_tb", f"+cycles={cycles}", f"+seed={args.seed}"])
     log = out / "scan_shift.log"

@@ -8,19 +8,31 @@ PDK_ROOT       ?= /opt/pdk
 PYTHON         ?= python3
 VERILATOR      ?= verilator
 LONG_THREADS   ?= 4
+LONG_DESIGN    ?= $(or $(DESIGN),design.json)
 LONG_CASE_DIR  ?= build/model
-LONG_SIM_DIR   ?= build/long_sim
+LONG_SIM_DIR   ?= $(or $(BUILD),build/spd)/long_sim
 LONG_SRAM_DIR  := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 LONG_SRAM      := $(LONG_SRAM_DIR)/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
                   $(LONG_SRAM_DIR)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
-LONG_RTL       := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
-LONG_BENCH     := tb/spd_tb_pkg.sv tb/spd_tb.sv
+long_design     = $(shell $(PYTHON) -c "import json, sys; value = json.load(open(sys.argv[1]))$(1); \
+                  print(value if isinstance(value, str) else ' '.join(value))" $(LONG_DESIGN) 2>/dev/null)
+LONG_RTL       := $(call long_design,['files'])
+LONG_BENCH     := $(call long_design,['bench']['files'])
+LONG_BENCH_TOP := $(call long_design,['bench']['top'])
+LONG_DEFINES   := $(shell $(PYTHON) -c "import json, sys; bench = json.load(open(sys.argv[1]))['bench']; \
+                  print(' '.join(f'-D{name}={value}' for name, value in bench.get('defines', {}).items()))" \
+                  $(LONG_DESIGN) 2>/dev/null)
 LONG_CASE      := $(LONG_CASE_DIR)/long_average.cfg.hex $(LONG_CASE_DIR)/long_average.in.hex \
                   $(LONG_CASE_DIR)/long_average.exp.hex
 
-.PHONY: long-sim
+.PHONY: long-sim long-sim-design
 
-long-sim: $(LONG_SIM_DIR)/obj/spd_long $(LONG_CASE)
+# Refuse a design file that names no RTL or no bench
+long-sim-design:
+	@test -n "$(LONG_RTL)" -a -n "$(LONG_BENCH)" -a -n "$(LONG_BENCH_TOP)" \
+	    || { echo "long-sim: $(LONG_DESIGN) is missing or names no RTL files or no bench"; exit 1; }
+
+long-sim: long-sim-design $(LONG_SIM_DIR)/obj/spd_long $(LONG_CASE)
 	@echo "running the 4,096-frame average"
 	$(LONG_SIM_DIR)/obj/spd_long +test=long +case_dir=$(LONG_CASE_DIR) +period_ns=7.52 \
 	  | tee $(LONG_SIM_DIR)/long.log | grep -v "pairs streamed"
@@ -47,5 +59,5 @@ $(LONG_SIM_DIR)/cells.sv:
 # Build the bench
 $(LONG_SIM_DIR)/obj/spd_long: $(LONG_SIM_DIR)/cells.sv $(LONG_RTL) $(LONG_BENCH)
 	$(VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
-	  -DFUNCTIONAL -O3 -j $(LONG_THREADS) --top-module spd_tb --Mdir $(LONG_SIM_DIR)/obj -o spd_long \
+	  -DFUNCTIONAL $(LONG_DEFINES) -O3 -j $(LONG_THREADS) --top-module $(LONG_BENCH_TOP) --Mdir $(LONG_SIM_DIR)/obj -o spd_long \
 	  $(LONG_SIM_DIR)/cells.sv $(LONG_SRAM) $(LONG_RTL) $(LONG_BENCH)
