@@ -2,7 +2,9 @@ Luzonite-SPD interface specification
 ====================================
 
 This document gives what you see at the ports and registers of ``spd``, with every rule that a
-testbench needs. The function behind the ports is in the design specification.
+testbench needs. The function behind the ports is in the design specification. The one-lane block
+``spd_one_lane`` has the same ports, registers and rules, except for the few items in section One-lane
+block.
 
 Ports
 -----
@@ -230,7 +232,7 @@ Addresses are word addresses on ``cfg_addr``. An address not listed reads as zer
      - ``ID``
      - RO
      - 0x53504401
-     - block identifier
+     - block identifier; 0x53504411 in the one-lane block
    * - 0x01
      - ``CTRL``
      - WO
@@ -350,7 +352,8 @@ block holds every memory enable low until three delayed copies of ``mbist_en`` a
 
 ``mbist_sel`` selects a memory as ``4 * lane + m``, with ``m`` 0 for ``u_frame_ping``, 1 for
 ``u_frame_pong``, 2 for ``u_acc_cross`` and 3 for ``u_acc_mag``. A cycle with ``mbist_wen`` high writes
-``{4{mbist_wdata}}`` at ``mbist_addr`` to the selected memory, or to all eight with ``mbist_all`` high. A cycle
+``{4{mbist_wdata}}`` at ``mbist_addr`` to the selected memory, or to every memory of the block with
+``mbist_all`` high. A cycle
 with ``mbist_ren`` high reads the selected memory (``mbist_all`` is ignored for reads). The bus may issue
 one access every cycle, and ``mbist_wen`` with ``mbist_ren`` in one cycle is a write.
 
@@ -367,3 +370,36 @@ The minimum reset lengths and the effect of each reset are in the design specifi
 a transfer while the logic behind it is in reset: ``tready`` is low during the core reset, and
 ``cfg_ack`` is never given while either reset is in effect. The first access after a reset can be made
 in the first cycle after the reset ends. It is served once the reset synchronizers have released.
+
+One-lane block
+--------------
+
+``spd_one_lane`` holds lane 0 alone, with its zoom unit and four SRAMs. Everything that the block does for
+one offset is as given above: formats, throughput, resets, modes and register behaviour. These items
+differ:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``spd``
+     - ``spd_one_lane``
+   * - ``ID``
+     - 0x53504401
+     - 0x53504411 (bit 4 is set in the one-lane block)
+   * - offsets per sweep step
+     - 2: step ``s`` measures entries ``2s`` and ``2s + 1``
+     - 1: step ``s`` measures entry ``s``, so a sweep of ``OFFSETS`` entries takes ``OFFSETS`` steps, which
+       ``STATUS.STEP`` counts
+   * - ``mbist_sel`` 4 to 7
+     - the memories of lane 1
+     - no memory. A write changes nothing, and a read returns zero in ``mbist_rdata`` with
+       ``mbist_rvalid`` at edge ``t + 4``, as for any read. ``mbist_all`` writes the four memories.
+   * - records
+     - the arbiter alternates between the lanes
+     - every record comes from lane 0, in bin order, with the same two-beat format
+   * - ``DROPPED``
+     - counts the drops of both lanes
+     - counts the drops of lane 0
+
+The power share of one active lane does not apply to the one-lane block, since one lane is its full load.

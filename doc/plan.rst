@@ -936,3 +936,138 @@ clears ``valid[6]`` is the slowest path of the lane. The behaviour at the ports 
 release 1.2, which the same bench runs and cases judge. The assertions ``band_pass_follows_bin`` and
 ``band_masks_bin`` in ``spd_coherence`` check in every bench run that ``band_pass`` is the test of the bin
 in stage 5 and that no bin outside the band reaches stage 6.
+
+One-lane block
+--------------
+
+``spd_one_lane`` is the same RTL at ``LANES = 1``: lane 0 with its zoom unit and its four SRAMs, for a chip
+that measures one offset at a time. Its top, ``rtl/spd_one_lane.sv``, is generated from ``rtl/spd.sv`` by
+``scripts/one_lane_top.py``, which renames the module and sets the lane count, so every instance inside keeps
+the two-lane block's name and one set of constraints and layout scripts serves both blocks. The interface
+specification lists what you see differently at the ports (section One-lane block). Logic that only the
+one-lane block needs is switched by the lane count, and is constant at two lanes, so the two-lane netlist
+is release 1.3's to the byte.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - At one lane
+   * - Register file
+     - ``ID`` reads 0x53504411
+   * - Sequencer
+     - step ``s`` gives lane 0 the table entry ``s``
+   * - BIST unit
+     - a read of select 4 to 7 carries an absent-memory flag through the read pipeline and loads zero into
+       ``mbist_rdata``, so ``mbist_rvalid`` comes in the usual cycle
+   * - Record arbiter
+     - the grant index is one bit wide, so the head and pop arrays have two entries and the second reads
+       zero
+   * - Input stage, register file, sequencer, record arbiter, BIST unit
+     - their free-clocked flops sit behind gates of their own (``IDLE_GATES``, table below)
+
+Idle power
+~~~~~~~~~~
+
+At two lanes, with no valid input, the clock tree up to the gates and about 150 free-clocked flops take most
+of the idle power, and removing lane 1 takes only its branch, so one lane would idle at about 16% of its full
+load. The one-lane block therefore also gates the flops of the shared units that need no free-running clock.
+Each gate's enable is a function of the unit's own flops and inputs, and two assertions beside each gate check
+that the gated clock edges follow work and that work finds the gate open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Open while
+   * - input stage, hold-off
+     - a pair is accepted, or ``tready`` is low
+   * - input stage, pair register
+     - a pair is accepted
+   * - register file, access pipeline
+     - a request level moves through the pipeline, the acknowledge falls, or a status event (done, BIST
+       abort, frame drop) arrives
+   * - sequencer
+     - a sweep is busy, or ``START`` is written
+   * - record arbiter
+     - a record is offered, held or sent
+   * - BIST unit
+     - a delayed copy of ``mbist_en`` is high, or a read is in flight
+
+The input stage's enables come from the stream ports within the cycle, so the gate's setup is part of those
+ports' 3.0 ns budget. The first copy of ``mbist_en``, the request synchronizer, the register port, the reset
+synchronizers, the lane's memory hold-off registers, the zoom unit's step settings and the spare flops stay
+on the free-running clock: 19 flops of 4,146 in the synthesized netlist, against 135 without these gates.
+
+Outline
+~~~~~~~
+
+The outline follows the block's rules: a 1.6:1 rectangle with its long edge south against the hub, sized
+for a starting utilization of 52% counting the four SRAMs and the synthesized cells with scan flops, with the
+same margin of 10 um to the die. The first synthesis of the one-lane RTL (commit ``efe5d62``, 26,663 cells
+and 4,146 flops) gives 473,851 um2 of cells with scan flops counted, and the four SRAMs take 372,722 um2,
+together 846,573 um2. At 52% the core needs 1,628,025 um2, which at 1.6:1 is 1,613.95 x 1,008.72 um. The
+site grid rounds that to 1,613.76 x 1,009.26 um, or 1,628,712 um2 at 51.98%. With the margins of 10.08 um
+and 11.34 um the die is 1,633.92 x 1,031.94 um, 1,686,087 um2, against the specification's limit of
+1,780,000 um2. The floorplan settings fix the core at these figures.
+
+Floorplan
+~~~~~~~~~
+
+Neither two-lane arrangement fits this outline. Two SRAMs side by side would take 1,569 um of the 1,614 um
+core width, and two row pairs with the two-lane channels fill the core height. The four SRAMs therefore
+stand in one column against the east edge, as two facing pairs. The accumulator pair sits above the south
+band (``u_acc_cross`` flipped, ``u_acc_mag`` upright), and the frame pair against the north edge
+(``u_frame_ping`` flipped, ``u_frame_pong`` upright). Every SRAM keeps R0 or MX, so the east-west Metal5
+straps cross its Metal4 supply pins. Each pair's pins face its channel, which holds the SRAM input and
+capture registers along the pins. The lane's engine, multiplier, accumulate unit, coherence test and the
+BIST unit stand in a strip beside the column, where both channels open. The zoom unit, input stage,
+register file, sequencer and register port fill the west part, and the record buffers and arbiter the south
+band under the strip and the column, above the spur pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Vertical budget, from the north edge
+     - Height (um)
+   * - ``u_frame_pong``
+     - 118.78
+   * - frame channel
+     - 150
+   * - ``u_frame_ping``
+     - 118.78
+   * - gap between the pairs (two halos)
+     - 40
+   * - ``u_acc_mag``
+     - 118.78
+   * - accumulator channel
+     - 150
+   * - ``u_acc_cross``
+     - 118.78
+   * - south band (the rest, on the row grid)
+     - 181.44
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Width (um)
+     - Contents
+   * - west part, full height
+     - 419
+     - zoom unit, input stage, register file, sequencer, register port, reset synchronizers, clock mux
+   * - engine strip beside the column, above the band, and both channels
+     - 340
+     - lane 0 (engine, multiplier, accumulate unit, coherence test, SRAM registers), BIST unit
+   * - column with its west halo and the east street
+     - 855
+     - the four SRAMs; the east street of 50 um takes the routes round the column's east end
+   * - south band under the strip and the column
+     - 1,195
+     - record buffers and arbiter
+
+The BIST unit first stood in the south band beside the record arbiter, and its buses to the accumulator
+channel overflowed the east street (record 16). Beside the channels' mouths it is next to both its bus pins
+and the memories it drives. The south pins keep the hub's order on the shorter edge, at 7.75 um pitch, and
+the west edge holds the same pins as the two-lane block. The power grid, scan plan (eight chains within 2%)
+and spare plan are the two-lane block's, and the spare groups of lane 1 and its zoom unit are left out.
