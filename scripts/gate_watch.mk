@@ -4,12 +4,19 @@ GATE_WATCH_DIR     ?= $(BUILD)/checks/gate_watch
 GATE_WATCH_JOBS    ?= $(THREADS)
 GATE_WATCH_NETLIST ?= $(firstword $(wildcard $(BUILD)/final/$(TOP).v) $(SYNTH_NETLIST))
 GATE_WATCH_FILES   := tb/spd_gate_watch.sv tb/spd_gate_watch_bind.sv
-GATE_WATCH_COMMAND  = $(PYTHON) scripts/gate_watch.py --simulator "$(SIM_RUN)" --jobs $(GATE_WATCH_JOBS)
+GATE_WATCH_DESIGN  ?= $(or $(DESIGN),design.json)
+GATE_WATCH_COMMAND  = $(PYTHON) scripts/gate_watch.py --simulator "$(SIM_RUN)" --jobs $(GATE_WATCH_JOBS) \
+                      --design $(GATE_WATCH_DESIGN) --idle-gates $(GATE_WATCH_IDLE_GATES)
 GATE_WATCH_REPLAY   = $(PYTHON) scripts/mutant_replay.py --simulator "$(SIM_RUN)" --file-list $(FILE_LIST) \
-                      --watch $(GATE_WATCH_FILES)
+                      --design $(GATE_WATCH_DESIGN) --watch $(GATE_WATCH_FILES)
+
+# The one-lane block sets IDLE_GATES, which adds two gates to the input stage and one each to the register
+# file, the sequencer, the record arbiter and the BIST unit
+GATE_WATCH_IDLE_GATES ?= $(if $(filter 1,$(LANES)),6,0)
 
 # Power-only survivors of the default, --seed 2 and --seed 3 draws, judged in the idle run unless a patch
-# names its own runs, and the multiplier's operand load, judged in the workload
+# names its own runs, and the multiplier's operand load, judged in the workload. The one-lane block adds
+# its own idle gates, each held open.
 GATE_WATCH_CASES ?= $(addprefix $(MUTANT_CASES)/, \
     lane_test_start_stuck_high.patch \
     zoom_sum_valid_stuck_high.patch \
@@ -21,10 +28,11 @@ GATE_WATCH_CASES ?= $(addprefix $(MUTANT_CASES)/, \
     lane_take_inverted.patch \
     lane_work_inverted.patch \
     lane_test_busy_inverted.patch \
-    watch)
+    watch $(if $(filter 1,$(LANES)),watch_one_lane))
 GATE_WATCH_BUSY_CASES ?= $(MUTANT_CASES)/multiplier_load_stuck_high.patch
 
-.PHONY: gate-watch gate-watch-netlist gate-watch-netlist-selftest gate-watch-replay gate-watch-replay-selftest
+.PHONY: gate-watch gate-watch-netlist gate-watch-netlist-selftest gate-watch-replay gate-watch-replay-selftest \
+        gate-watch-idle-selftest
 
 # Every bench run on the RTL: no gate clocked in a quiet window, none closed in reset
 gate-watch:
@@ -70,3 +78,24 @@ gate-watch-netlist-selftest:
 	    || { cat $(GATE_WATCH_NETLIST_BAD)/selftest.log; echo "gate-watch-netlist-selftest: failed for another reason"; exit 1; }
 	@grep "FAIL" $(GATE_WATCH_NETLIST_BAD)/selftest.log
 	@echo "gate-watch-netlist-selftest: refused as expected"
+
+# The watch must refuse a one-lane top built without its idle gates
+GATE_WATCH_IDLE_BAD := $(GATE_WATCH_DIR)/idle_selftest
+gate-watch-idle-selftest:
+	@test "$(GATE_WATCH_IDLE_GATES)" != 0 \
+	    || { echo "gate-watch-idle-selftest: $(TOP) has no idle gates to take out"; exit 1; }
+	@echo "gate-watch-idle-selftest: $(TOP) with IDLE_GATES set to 0"
+	@mkdir -p $(GATE_WATCH_IDLE_BAD)
+	@sed 's/parameter bit IDLE_GATES = .*/parameter bit IDLE_GATES = 1'"'"'b0/' rtl/$(TOP).sv \
+	    > $(GATE_WATCH_IDLE_BAD)/$(TOP).sv
+	@! cmp -s rtl/$(TOP).sv $(GATE_WATCH_IDLE_BAD)/$(TOP).sv \
+	    || { echo "gate-watch-idle-selftest: the IDLE_GATES parameter was not found"; exit 1; }
+	@sed 's|^rtl/$(TOP)\.sv$$|$(GATE_WATCH_IDLE_BAD)/$(TOP).sv|' $(FILE_LIST) > $(GATE_WATCH_IDLE_BAD)/files.f
+	@if $(GATE_WATCH_COMMAND) --out $(GATE_WATCH_IDLE_BAD)/run --file-list $(GATE_WATCH_IDLE_BAD)/files.f \
+	    --runs +test=idle > $(GATE_WATCH_IDLE_BAD)/selftest.log 2>&1; then \
+	    cat $(GATE_WATCH_IDLE_BAD)/selftest.log; echo "gate-watch-idle-selftest: the watch passed a bad input"; exit 1; fi
+	@grep -q "+test=idle: FAIL the watch found 0 idle gates of $(GATE_WATCH_IDLE_GATES)" \
+	    $(GATE_WATCH_IDLE_BAD)/selftest.log \
+	    || { cat $(GATE_WATCH_IDLE_BAD)/selftest.log; echo "gate-watch-idle-selftest: failed for another reason"; exit 1; }
+	@grep "FAIL" $(GATE_WATCH_IDLE_BAD)/selftest.log
+	@echo "gate-watch-idle-selftest: refused as expected"

@@ -12,7 +12,7 @@ import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from mutant_replay import SRAM, bench_passed, rtl_sources, watch_report  # noqa: E402
+from mutant_replay import SRAM, bench_defines, bench_passed, rtl_sources, watch_report  # noqa: E402
 
 WATCH = "tb/spd_gate_watch.sv"
 BIND_RTL = "tb/spd_gate_watch_bind.sv"
@@ -56,6 +56,8 @@ def main():
     parser.add_argument("--design", default="design.json")
     parser.add_argument("--runs", nargs="+", metavar="RUN", help="runs, each as one word; default: the design's")
     parser.add_argument("--quiet-run", default="+test=idle", help="run that must hold quiet windows")
+    parser.add_argument("--idle-gates", type=int, default=0,
+                        help="gates that the block builds under IDLE_GATES, each to be watched")
     parser.add_argument("--jobs", type=int, default=1)
     parser.add_argument("--timeout", type=int, default=900)
     args = parser.parse_args()
@@ -80,8 +82,10 @@ def main():
         watch = [WATCH, BIND_RTL]
         expected = None
         say(f"RTL from {args.file_list}")
-    files = ["-DFUNCTIONAL", *kit_models(), *design_files, *design["bench"]["files"], *watch]
-    for path in files[1:]:
+    defines = bench_defines(design)
+    say(f"top {design['top']}, bench defines {' '.join(defines)}")
+    files = [*defines, *kit_models(), *design_files, *design["bench"]["files"], *watch]
+    for path in files[len(defines):]:
         if not Path(path).is_file():
             say(f"FAIL {path} is missing")
             return 1
@@ -106,14 +110,19 @@ def main():
                 failures.append(where)
                 continue
             gates = figures["gates"]
+            idle_gates = figures["idle gates"]
             reset_edges = figures["edges checked in reset"]
             quiet_edges = figures["gate edges checked quiet"]
             gate_counts.add(gates)
-            summary = (f"{gates} gates, {reset_edges} edges in reset, {figures['quiet cycles']} quiet cycles, "
-                       f"{quiet_edges} gate edges checked quiet, {figures['held-word edges allowed']} held-word "
-                       f"edges allowed, {figures['product changes checked']} products of "
-                       f"{figures['multipliers']} multipliers, {figures['accesses checked']} accesses of "
-                       f"{figures['memories']} memories")
+            summary = (f"{gates} gates ({idle_gates} idle), {reset_edges} edges in reset, "
+                       f"{figures['quiet cycles']} quiet cycles, {quiet_edges} gate edges checked quiet "
+                       f"({figures['idle gate edges checked quiet']} idle), "
+                       f"{figures['held-word edges allowed']} held-word and "
+                       f"{figures['sweep-wait edges allowed']} sweep-wait edges allowed, "
+                       f"{figures['product changes checked']} products of {figures['multipliers']} multipliers, "
+                       f"{figures['transform loads checked']} loads of {figures['transforms']} transforms, "
+                       f"{figures['accesses checked']} accesses and {figures['memory test accesses checked']} "
+                       f"test accesses of {figures['memories']} memories")
             if faults:
                 say(f"{where}: FAIL {figures['faults']} faults, first: {faults[0]}")
                 failures.append(where)
@@ -125,6 +134,13 @@ def main():
                 failures.append(where)
             elif " ".join(run) == args.quiet_run and quiet_edges == 0:
                 say(f"{where}: FAIL the run held no quiet window ({summary})")
+                failures.append(where)
+            elif idle_gates != args.idle_gates:
+                say(f"{where}: FAIL the watch found {idle_gates} idle gates of {args.idle_gates} ({summary})")
+                failures.append(where)
+            elif (" ".join(run) == args.quiet_run and args.idle_gates
+                  and figures["idle gate edges checked quiet"] == 0):
+                say(f"{where}: FAIL no idle gate was judged in a quiet window ({summary})")
                 failures.append(where)
             elif expected is not None and gates != expected:
                 say(f"{where}: FAIL the watch found {gates} gates of {expected} ({summary})")
@@ -139,7 +155,8 @@ def main():
         say(f"FAIL {len(failures)} of {len(runs)} runs: {', '.join(failures)}")
         return 1
     say(f"PASS all {len(runs)} runs: no gate clocked in a quiet window, closed in reset or unknown after it, "
-        f"no product without its load, no SRAM write read through and no frame word read twice")
+        f"no product without its load, no crowded transform load, no SRAM write read through, no frame word "
+        f"read twice and no memory test access without its request")
     return 0
 
 

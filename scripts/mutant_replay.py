@@ -45,12 +45,18 @@ def read_case(path, watch=False):
     return mutant, runs, expect
 
 
+def bench_defines(design):
+    """Simulator defines: the kit's functional models, the bench's own defines and the top for the watch."""
+    defines = {"FUNCTIONAL": None, **design["bench"].get("defines", {}), "SPD_WATCH_TOP": design["top"]}
+    return [f"-D{name}" if value is None else f"-D{name}={value}" for name, value in defines.items()]
+
+
 def rtl_sources(file_list):
     lines = Path(file_list).read_text().splitlines()
     return [line.strip() for line in lines if line.strip() and not line.strip().startswith("#")]
 
 
-def prepare(folder, sources, models, bench):
+def prepare(folder, sources, models, bench, defines):
     """Copy the RTL into folder/rtl and write a file list of the copy, the kit models and the bench."""
     if folder.exists():
         shutil.rmtree(folder)
@@ -60,7 +66,7 @@ def prepare(folder, sources, models, bench):
         copy = folder / "rtl" / Path(source).name
         shutil.copyfile(source, copy)
         copies.append(copy)
-    lines = ["-DFUNCTIONAL", *models, *map(str, copies), *bench]
+    lines = [*defines, *models, *map(str, copies), *bench]
     (folder / "files.f").write_text("\n".join(lines) + "\n")
     return copies
 
@@ -128,6 +134,8 @@ def main():
     ]
     models = list(map(str, models))
     sources = rtl_sources(args.file_list)
+    defines = bench_defines(design)
+    say(f"top {design['top']} from {args.file_list}, bench defines {' '.join(defines)}")
     for path in [*models, *sources, *bench]:
         if not Path(path).is_file():
             say(f"FAIL {path} is missing")
@@ -168,7 +176,7 @@ def main():
     say(f"{len(patches)} patches, unpatched RTL first on {len(runs)} runs")
     failures = []
     folder = out / "unpatched"
-    prepare(folder, sources, models, bench)
+    prepare(folder, sources, models, bench, defines)
     for run in runs:
         status, text = simulate(args, folder, list(run), period_ns, top)
         fired = sorted(label for label in labels if label in text)
@@ -190,7 +198,7 @@ def main():
     for patch, (mutant, case_runs, expect) in cases.items():
         say(f"{patch.name}: {mutant}")
         folder = out / patch.stem
-        copies = prepare(folder, sources, models, bench)
+        copies = prepare(folder, sources, models, bench, defines)
         applied = subprocess.run(["patch", "-p1", "--batch", "--forward", "--no-backup-if-mismatch",
                                   "-d", str(folder), "-i", str(patch.resolve())],
                                  capture_output=True, text=True)

@@ -7,16 +7,24 @@ package spd_gate_watch_pkg;
   bit resets_released = 1'b0;
   bit core_in_reset = 1'b0;
   bit ports_in_reset = 1'b0;
+  bit test_asked = 1'b0;
+  bit sweep_waiting = 1'b0;
 
   // Totals over every watched gate, multiplier and memory
   int gates = 0;
+  int idle_gates = 0;
   longint reset_edges = 0;
   longint quiet_edges = 0;
+  longint idle_quiet_edges = 0;
   longint allowed_edges = 0;
+  longint sweep_edges = 0;
   int multipliers = 0;
   longint product_changes = 0;
+  int transforms = 0;
+  longint transform_loads = 0;
   int memories = 0;
   longint accesses = 0;
+  longint test_accesses = 0;
   longint faults = 0;
 
   function automatic bit contains(string text, string part);
@@ -36,6 +44,9 @@ module spd_gate_quiet #(
   input logic rst_n,
   input logic cfg_rst_n,
   input logic cfg_req,
+  input logic cfg_we,
+  input logic [7:0] cfg_addr,
+  input logic [31:0] cfg_wdata,
   input logic cfg_ack,
   input logic phase_a_tvalid,
   input logic phase_b_tvalid,
@@ -67,6 +78,17 @@ module spd_gate_quiet #(
       input_seen <= 1'b1;
   end
 
+  // Follow the sweep from the writes of CTRL (START bit 0, ABORT bit 1). A sweep that was started waits
+  // for input as long as the window stays quiet, since any pair ends the quiet windows until the next reset.
+  always @(posedge clk or negedge rst_n) begin
+    if (rst_n !== 1'b1)
+      sweep_waiting <= 1'b0;
+    else if (cfg_req === 1'b1 && cfg_we === 1'b1 && cfg_addr === 8'h01 && cfg_wdata[1] === 1'b1)
+      sweep_waiting <= 1'b0;
+    else if (cfg_req === 1'b1 && cfg_we === 1'b1 && cfg_addr === 8'h01 && cfg_wdata[0] === 1'b1)
+      sweep_waiting <= 1'b1;
+  end
+
   // Count the cycles since the last activity at any port
   always @(posedge clk) begin
     bit busy;
@@ -78,15 +100,20 @@ module spd_gate_quiet #(
     released_cycles <= rst_n === 1'b1 && cfg_rst_n === 1'b1 ? released_cycles + 1 : 0;
     resets_released <= released_cycles >= 8;
     quiet <= !busy && !input_seen && calm_cycles >= SETTLE_CYCLES;
+    test_asked <= mbist_wen === 1'b1 || mbist_ren === 1'b1;
     if (quiet)
       quiet_cycles++;
   end
 
   final begin
-    $write("gate watch: %0d gates, %0d edges checked in reset, %0d quiet cycles, ", gates, reset_edges, quiet_cycles);
-    $write("%0d gate edges checked quiet, %0d held-word edges allowed, ", quiet_edges, allowed_edges);
+    $write("gate watch: %0d gates, %0d idle gates, %0d edges checked in reset, ", gates, idle_gates, reset_edges);
+    $write("%0d quiet cycles, %0d gate edges checked quiet, ", quiet_cycles, quiet_edges);
+    $write("%0d idle gate edges checked quiet, %0d held-word edges allowed, ", idle_quiet_edges, allowed_edges);
+    $write("%0d sweep-wait edges allowed, ", sweep_edges);
     $write("%0d multipliers, %0d product changes checked, ", multipliers, product_changes);
-    $display("%0d memories, %0d accesses checked, %0d faults", memories, accesses, faults);
+    $write("%0d transforms, %0d transform loads checked, ", transforms, transform_loads);
+    $write("%0d memories, %0d accesses checked, ", memories, accesses);
+    $display("%0d memory test accesses checked, %0d faults", test_accesses, faults);
   end
 
 endmodule
@@ -111,12 +138,21 @@ module spd_gate_watch #(
   int open_in_quiet = 0;
   int unknown_clock = 0;
   bit held_words = 1'b0;
+  bit idle_gate = 1'b0;
+  bit sweep_gate = 1'b0;
 
   // Let the register port's held-word gate run while no request is up. Its enable is ~req_level by design,
-  // and the clock-gating table does not list it, so its edges are counted and reported apart.
+  // and the clock-gating table does not list it, so its edges are counted and reported apart. The gates that
+  // only IDLE_GATES builds (input stage, register file, sequencer, records, BIST) are judged like the others
+  // and counted apart, so that a block that should have them can be checked for them. The sequencer's own
+  // gate there runs while a sweep waits for input, which the clock-gating rules allow (its wait state).
   initial begin
     gates++;
     held_words = contains($sformatf("%m"), "u_cfg_port.u_held_gate");
+    idle_gate = contains($sformatf("%m"), "g_input_gates.") || contains($sformatf("%m"), "g_control_gate.");
+    if (idle_gate)
+      idle_gates++;
+    sweep_gate = contains($sformatf("%m"), "u_sequencer.g_control_gate.");
   end
 
   // Take the reset at the gate, or on a netlist without the wrapper both reset ports
@@ -140,11 +176,13 @@ module spd_gate_watch #(
   // Decide at each edge of the gate's clock what the gated clock must do
   always @(posedge clk) begin
     must_pass = reset_before && in_reset();
-    must_stop = quiet && !in_reset() && !held_words;
+    must_stop = quiet && !in_reset() && !held_words && !(sweep_gate && sweep_waiting);
     if (must_pass)
       reset_edges++;
     if (must_stop)
       quiet_edges++;
+    if (must_stop && idle_gate)
+      idle_quiet_edges++;
   end
 
   // Judge the edge once the gated clock has risen or stayed low
@@ -160,6 +198,8 @@ module spd_gate_watch #(
     end
     if (quiet && held_words && passed)
       allowed_edges++;
+    if (quiet && sweep_gate && sweep_waiting && passed)
+      sweep_edges++;
     if (must_stop && passed) begin
       faults++;
       open_in_quiet++;
@@ -209,8 +249,41 @@ module spd_product_watch #(
 
 endmodule
 
+// Engine side of the watch, bound to each transform. The transform runs in four-cycle periods and loads the
+// multiplier in two slots of each, in the butterfly and in the cross-product pass, so no more than two
+// loads fall in any four engine cycles.
+module spd_transform_watch #(
+  parameter int REPORT_LIMIT = 3
+) (
+  input logic clk,
+  input logic load
+);
+  import spd_gate_watch_pkg::*;
+
+  logic [2:0] loads = '0;
+  int crowded = 0;
+
+  initial transforms++;
+
+  // Count this edge's load with the three before it
+  always @(posedge clk) begin
+    if (!core_in_reset && load === 1'b1) begin
+      transform_loads++;
+      if (32'(loads[0]) + 32'(loads[1]) + 32'(loads[2]) >= 2) begin
+        faults++;
+        crowded++;
+        if (crowded <= REPORT_LIMIT)
+          $error("gate watch: %m loaded the multiplier a third time within four engine cycles");
+      end
+    end
+    loads = {loads[1:0], !core_in_reset && load === 1'b1};
+  end
+
+endmodule
+
 // Memory side of the watch, bound to each SRAM macro: no write reads through, and a frame word is read once
-// between writes, since the transform reads each word once a stage and writes it back in place
+// between writes, since the transform reads each word once a stage and writes it back in place. The BIST
+// unit registers each port request once, so a test access at the macro needs a request at the edge before.
 module spd_memory_watch #(
   parameter int REPORT_LIMIT = 3
 ) (
@@ -219,7 +292,8 @@ module spd_memory_watch #(
   input logic       wen,
   input logic       ren,
   input logic [7:0] addr,
-  input logic       bist_en
+  input logic       bist_en,
+  input logic       bist_men
 );
   import spd_gate_watch_pkg::*;
 
@@ -227,6 +301,7 @@ module spd_memory_watch #(
   bit [255:0] read_since_write = '0;
   int write_through = 0;
   int read_again = 0;
+  int test_unasked = 0;
 
   initial begin
     memories++;
@@ -253,6 +328,15 @@ module spd_memory_watch #(
             $error("gate watch: %m read address %0d again with no write since its last read", addr);
         end
         read_since_write[addr] = 1'b1;
+      end
+    end
+    if (bist_en === 1'b1 && bist_men === 1'b1) begin
+      test_accesses++;
+      if (!test_asked) begin
+        faults++;
+        test_unasked++;
+        if (test_unasked <= REPORT_LIMIT)
+          $error("gate watch: %m took a memory test access with no write or read at the port the edge before");
       end
     end
   end

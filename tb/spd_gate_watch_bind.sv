@@ -1,6 +1,10 @@
 // Clock gate watch on the RTL
 
-bind spd spd_gate_quiet u_gate_quiet (.*);
+`ifndef SPD_WATCH_TOP
+`define SPD_WATCH_TOP spd
+`endif
+
+bind `SPD_WATCH_TOP spd_gate_quiet u_gate_quiet (.*);
 
 bind spd_clock_gate spd_gate_watch u_gate_watch (
   .clk       (clk),
@@ -15,11 +19,17 @@ bind spd_cmul spd_product_watch u_product_watch (
   .im   (im)
 );
 
+bind spd_fft spd_transform_watch u_transform_watch (
+  .clk  (clk),
+  .load (mul_load)
+);
+
 bind RM_IHPSG13_1P_256x64_c2_bm_bist spd_memory_watch u_memory_watch (
-  .clk     (A_CLK),
-  .men     (A_MEN),
-  .wen     (A_WEN),
-  .ren     (A_REN),
-  .addr    (A_ADDR),
-  .bist_en (A_BIST_EN)
+  .clk      (A_CLK),
+  .men      (A_MEN),
+  .wen      (A_WEN),
+  .ren      (A_REN),
+  .addr     (A_ADDR),
+  .bist_en  (A_BIST_EN),
+  .bist_men (A_BIST_MEN)
 );
