@@ -44,12 +44,24 @@ define handoff_collect
 	    --modes "$(VIEW_MODES)" --corners "$(VIEW_CORNERS)" --tolerance-pct $(HANDOFF_TOLERANCE_PCT)
 endef
 
+# Without BLOCK on the command line, make handoff and handoff-selftest deliver both blocks, one after the other
+ifeq ($(origin BLOCK),command line)
 handoff: $(VIEW_FILES) $(HANDOFF_SLACKS) $(HANDOFF_MODEL_CHECKS)
 	$(call handoff_collect,$(HANDOFF_DIR),$(HANDOFF_REPORT))
+else
+handoff handoff-selftest:
+	@status=0; \
+	for block in $(SIGNOFF_BLOCKS); do \
+	    echo "$@: $$block"; \
+	    $(MAKE) --no-print-directory BLOCK=$$block $@ || status=1; \
+	done; \
+	exit $$status
+endif
 
 # The collection must refuse a sign-off report whose DEF is not the final one, and one whose slack lies
 # outside the tolerance of the delivered parasitics' slack
 HANDOFF_BAD := $(HANDOFF_CHECKS)/selftest
+ifeq ($(origin BLOCK),command line)
 handoff-selftest: $(VIEW_FILES) $(HANDOFF_SLACKS) $(HANDOFF_MODEL_CHECKS)
 	@rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD)
 	@echo "handoff-selftest: sign-off report with another DEF hash"
@@ -80,3 +92,4 @@ handoff-selftest: $(VIEW_FILES) $(HANDOFF_SLACKS) $(HANDOFF_MODEL_CHECKS)
 	    || { cat $(HANDOFF_BAD)/period.log; echo "handoff-selftest: failed for another reason"; exit 1; }
 	@grep "FAIL power" $(HANDOFF_BAD)/period.log
 	@echo "handoff-selftest: refused as expected"
+endif

@@ -19,11 +19,10 @@ steps=(
     "floorplan:make check-floorplan"
     "floorplan-selftest:make check-floorplan-selftest"
 
-    # One-lane block: configurations, design and bench at both grades
-    "one-lane-function:${one} signoff-bench"
+    # One-lane block: configurations, design, bench, coverage and mutants, and the 150 MHz grade's bench
+    # The model step above checks the one-lane cases too.
+    "one-lane-function:${one} signoff-function"
     "one-lane-function-150:${one} signoff-function-150"
-
-    # One-lane block: reference model, coverage and mutants
 
     # One-lane block: layout through global placement with its stage checks, then its own checks
     "one-lane-flow:${one} place"
