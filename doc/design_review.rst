@@ -460,3 +460,104 @@ runs/.
      - None in the bench, which is locked. The assertion ``group_work_finds_gate_open`` catches it in every
        run.
      - Mutant replay case ``zoom_integ_step_clear_dropped``
+
+One-lane block findings
+-----------------------
+
+The plan for release 1.4 (the one-lane block beside the two-lane block) was reviewed by reading before the
+work, against the requirements, release 1.3's synthesis, records 14 and 15, and the plan (D-1 to D-5). The
+other findings came from the review of release 1.3 and from the work's own runs (L), records 16 and 17 in
+runs/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 30 30
+
+   * - ID
+     - Finding
+     - Fix
+     - Shown by
+   * - D-1
+     - Neither two-lane arrangement fits the one-lane outline. Two SRAMs side by side leave about 70 um of
+       width for every wire between the south band and the row pair's channel, and two facing pairs with
+       the two-lane channels take the whole core height.
+     - One column of two facing pairs against the east edge, with 150 um channels that hold the SRAM input
+       and capture registers, and the engine, multiplier, accumulate unit, coherence test and BIST unit in
+       a strip beside the column. The design specification derives the vertical budget and the regions.
+     - Record 16: three trial placements judged by global route and placed timing, the last with 10 edges
+       over derated capacity and none over raw capacity; the floorplan check at 52%; the ``die_area_um2``
+       goal
+   * - D-2
+     - With the two-lane gating, one lane's idle would come to about 16% of its full load, since lane 1
+       and its zoom unit hold only 5 of the free-clocked flops.
+     - At one lane the input stage, register file, sequencer, record arbiter and BIST unit gate their
+       flops (``IDLE_GATES``), leaving 19 of 4,146 flops on the free-running clock, and each clock gate is
+       placed at the centre of its registers before the tree is built.
+     - The power estimate of the first guided placement (idle 5.4%, no tree yet) and the power check of
+       the routed block at both grades (record 17)
+   * - D-3
+     - At one lane a BIST read of select 4 to 7 gave no ``mbist_rvalid`` and kept the last word.
+     - An absent-memory flag travels with the read select and loads zero. It is constant at two lanes.
+     - Bench task ``bist_absent`` in the ``mbist`` run at one lane: a read of each memory followed by each
+       absent one, checking the word and the ``mbist_rvalid`` cycle. It fails on a BIST unit that drops
+       the read (21 errors) or keeps the old word (20 errors).
+   * - D-4
+     - The plan said the same hub abuts either block, but the south pins of the two blocks line up only at
+       the first pin.
+     - The pin order is shared and the positions are each block's own. The integration notes give each
+       block's pin table.
+     - ``make check-floorplan`` checks the hub's order on both blocks; the integration notes
+   * - D-5
+     - The work's RTL changes reach the two-lane netlist, so release 1.3's layout could not survive unseen.
+     - Logic that only the one-lane block needs is switched by the lane count and constant at two lanes.
+       The record arbiter's index at two lanes keeps release 1.3's form, with the reason and an assertion
+       (``grant_names_lane``) beside it, since the in-range rewrite changed the netlist.
+     - The two-lane netlist is byte for byte release 1.3's (sha256 ``32d2bcec...``), equivalence proves it
+       equal to release 1.3's RTL, and its routed DEF is release 1.3's (sha256 ``79607c82...``)
+   * - L-1
+     - On release 1.2's RTL the mutant draws of ``--seed 2`` and ``--seed 3`` missed their bars, and most
+       of their survivors change only power, which only RTL assertions caught.
+     - A gate watch in plain procedural code (``tb/spd_gate_watch.sv``) counts gated clock edges in quiet
+       windows, products without a load and SRAM reads without a write between. It is bound in the
+       simulator on the RTL and on netlists, since the sign-off bench may not look inside the block.
+     - ``make gate-watch``, ``gate-watch-netlist`` and ``gate-watch-replay``, which needs the watch to fail
+       every power-only survivor's patch with the assertions off. The draws are in record 17.
+   * - L-2
+     - The default draw's survivor, bit 23 of lane 1's first comb delay inverted, changed no record.
+     - It is reached only at a decimation of 17 or more, where the output keeps bit 24 of the comb, and no
+       case ran lane 1 there. The ``decim`` run adds a pair of offsets at R = 17.
+     - Case ``decim17_pair``: the mutated lane gives 248 record errors; ``scripts/comb_delay_case.py``
+       replays every case through the model with the bit inverted
+   * - L-3
+     - Design review Z-7: the bench did not see the integrators' enable lose ``step_clear``.
+     - A restart case in the ``sweep3`` run measures one offset in 16 steps (8 at two lanes) with the same
+       input, and compares every step's records with the model.
+     - The mutated RTL without assertions fails ``sweep3`` at both lane counts, from zero and random start
+       states. Each step fails with a probability of about 0.2 to 0.5, so a run can still miss it, at a
+       rate of about 1 to 3%.
+   * - L-4
+     - Synthesis reads the crossing bounds and the register port's clock mux arc with names that match
+       nothing (SDC-002).
+     - None: synthesis names the kept units' cells with a slash, and times those crossings tighter than
+       the bounds, which costs area at most. The reason stands in the synthesis script. Layout and sign-off
+       apply the bounds.
+     - The two-lane netlist unchanged; sign-off's ``exceptions`` check on both blocks
+   * - L-5
+     - The new grant check failed the four-state run, since the grant is unknown until the first record.
+     - It fails only on a known grant out of range.
+     - ``make four-state`` on both blocks
+   * - L-6
+     - The register port's held-word gate runs in every ``cfg_clk`` cycle between requests and was missing
+       from the clock-gating table.
+     - Listed in the design specification's table. The gate watch allows it by name.
+     - ``make gate-watch``
+   * - L-7
+     - Global placement leaves each clock gate by its enable logic, a median of 123 um from the centre of
+       its registers and up to 603 um (the one-lane trial placement).
+     - At one lane the tree stage first moves each gate of registers to their centre and legalizes.
+     - Record 17: setup slack after the tree rose from +0.651 to +0.935 ns on the same placement
+   * - L-8
+     - Dropping ``record_ready`` from the one-lane record arbiter's gate enable passes every bench run.
+     - None. It may change nothing at the ports: the arbiter's flops load only with a record offered or
+       held. Not proved.
+     - Open

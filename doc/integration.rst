@@ -577,3 +577,44 @@ Not verified yet
   joining its TopMetal1 straps from TopMetal2 has not been tried.
 * No chip-level drop analysis with your grid has been made. The block's figure assumes the grid described
   under Power.
+
+One-lane block
+--------------
+
+``spd_one_lane`` is delivered like ``spd``, with the same ports, modes, clocks, port budgets, supply scheme
+and rules, under its own cell name: the LEF macro, the GDS top cell, the netlist module and every Liberty
+cell are ``spd_one_lane``, so a chip cannot take one block for the other. ``make BLOCK=spd_one_lane
+handoff`` collects its delivery into ``build/spd_one_lane/handoff/`` from its layout and its 150 MHz sign-off
+report (``signoff/spd_one_lane_150.toml``), with its own manifest. The interface specification lists what
+differs at the ports (section One-lane block).
+
+Its outline is 1,633.92 x 1,031.94 um, with the origin at the south-west corner. The south pins keep the
+hub's order of ``flow/hub_pin_order.txt``, but their positions are the block's own: a hub that abuts the
+one-lane block is laid out against these pins, not against those of ``spd``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Layer
+     - Order
+   * - South
+     - 199, centres from x = 49.92 to 1,584.00 um, about 7.75 um apart
+     - Metal2
+     - the hub's order, as for ``spd``
+   * - West
+     - 97, centres from y = 42.84 to 989.10 um
+     - Metal3
+     - ``clk`` at y = 206.22 um, ``cfg_rst_n``, ``cfg_clk``, ``test_mode`` and ``rst_n`` between y = 208 and
+       218 um, the register port between y = 100 and 211 um, ``scan_en`` at 251.58 um, the scan ports
+       spread along the edge next to their chains
+   * - North, east
+     - none
+     -
+     -
+
+The supply pins ``VDD`` and ``VSS`` are its TopMetal1 straps, north-south over the full height, 2.2 um wide
+at a pitch of 75.6 um for each net, as in ``spd``, and you join them from TopMetal2 in the same way. The
+LEF and ``pins.csv`` of its hand-off give the exact position of every pin and strap. The figures of its
+sign-off, hand-off and power runs are in runs/, record 17.

@@ -517,6 +517,9 @@ The zoom unit's group gates are the exception described below.
      - read data is due at the SRAM's output
    * - register gates (one per register of the register file)
      - that register is written
+   * - register port's held-word gate, on ``cfg_clk``
+     - no request is held (``~req_level``), so it runs in every ``cfg_clk`` cycle between requests and
+       stops while the core reads the held words
 
 Inside the zoom unit, the unit's gate is the master of 15 group gates. Each group gate opens only in the
 cycles in which its registers load or are cleared by ``step_clear``, the cycle after ``step_start``. Pairs
