@@ -63,3 +63,35 @@ spd_eco,setup_slack_ns,0.935211
 spd_eco,synth_cells,49972
 spd_eco,timed_endpoints,67160
 spd_eco,wire_length_um,4.28882e+06
+spd_one_lane,bench_frame_cycles,4898
+spd_one_lane,bench_window_from_ns,7714.1
+spd_one_lane,bench_window_to_ns,254108
+spd_one_lane,cell_area_um2,534201
+spd_one_lane,core_area_um2,1.6287e+06
+spd_one_lane,die_area_um2,1.68611e+06
+spd_one_lane,excepted_endpoints,348
+spd_one_lane,exceptions,24
+spd_one_lane,hold_slack_ns,0.086802
+spd_one_lane,max_delays_ns,7.52
+spd_one_lane,period_ns,7.52
+spd_one_lane,power_mw,19.0147
+spd_one_lane,setup_slack_ns,1.29773
+spd_one_lane,synth_cells,26663
+spd_one_lane,timed_endpoints,40456
+spd_one_lane,wire_length_um,1.86559e+06
+spd_one_lane_150,bench_frame_cycles,4898
+spd_one_lane_150,bench_window_from_ns,7154.1
+spd_one_lane_150,bench_window_to_ns,225374
+spd_one_lane_150,cell_area_um2,534201
+spd_one_lane_150,core_area_um2,1.6287e+06
+spd_one_lane_150,die_area_um2,1.68611e+06
+spd_one_lane_150,excepted_endpoints,348
+spd_one_lane_150,exceptions,24
+spd_one_lane_150,hold_slack_ns,0.086802
+spd_one_lane_150,max_delays_ns,6.66
+spd_one_lane_150,period_ns,6.66
+spd_one_lane_150,power_mw,21.4388
+spd_one_lane_150,setup_slack_ns,0.437729
+spd_one_lane_150,synth_cells,26663
+spd_one_lane_150,timed_endpoints,40456
+spd_one_lane_150,wire_length_um,1.86559e+06
