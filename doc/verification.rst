@@ -153,8 +153,9 @@ gates toggle. A watch bound to the kit's clock gate cell, which counted the gate
 idle windows of the ``idle`` run, passed every run on the unmutated RTL. On the draws' own mutated copies it
 caught seed 2 numbers 2, 91, 92 and 98 and seed 3 numbers 5, 28, 29 and 108, which would lift both draws to
 28 of 30 and 16 of 20. The sign-off command's design check refuses such a bench, however (item
-``bench/inside``), and it refuses a hierarchical reference into ``dut`` in the same way. The bench therefore
-holds no watch. The RTL's assertions catch every power-only survivor in ``make mutant-replay``, which passes
+``bench/inside``), and it refuses a hierarchical reference into ``dut`` in the same way. The sign-off bench
+therefore holds no watch, and the clock-gate watch (section Clock-gate watch) runs in the project's own
+targets. The RTL's assertions catch every power-only survivor in ``make mutant-replay``, which passes
 with all 13 patches on the present RTL.
 
 The assertion ``read_apart_from_write`` was seen to fail: a copy of the RTL with the transform's old
@@ -329,6 +330,339 @@ enable) and two for the band mask, 22 in all, and the replay takes about 70 s. T
 ``step_clear`` also fail the bench in four states, because the groups then never leave their unknown
 power-up state. From a random start state (``--two-state=random:N``), ``one_lane`` passes with either of
 them and ``sweep3`` catches only the comb's, so the integrators' clear term rests on the assertion. The patches change a module, not one instance, so a change in the clock gate wrapper reaches every gate.
+
+Clock-gate watch
+~~~~~~~~~~~~~~~~
+
+The sign-off command's mutant runs read the RTL without its assertions, and its design check refuses a
+bench that looks inside the block, so neither sees a fault that changes only power. The clock-gate watch
+(``tb/spd_gate_watch.sv``) is plain procedural code that the simulator binds into the block for the
+project's own runs only, and it fails a run with ``$error``. It marks a window as quiet from 64 cycles after
+the last activity at the ports with no valid input since the last core reset. In such a window no gated clock
+may toggle, except the register port's held-word gate and the sequencer's gate while a started sweep waits.
+It also checks that every gate passes its clock in reset, that a multiplier's product changes only three
+edges after a load, that an SRAM is not read twice without a write between, that a memory test access
+follows a port request, and that the transform loads its multiplier at most twice in four engine cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Where it runs
+   * - ``make gate-watch``
+     - the twelve bench runs on the RTL, in the simulator
+   * - ``make gate-watch-netlist``
+     - the twelve runs on the synthesized and the final netlist, bound to the kit's gate cell and the SRAM
+       macro by their instance names; the multiplier rule has no module to bind to there
+   * - ``make gate-watch-replay``
+     - each power-only survivor's patch in ``tests/cases/mutants/watch`` (and ``watch_one_lane`` at one
+       lane), run without assertions: the watch must fail every one, and the unpatched RTL must pass
+
+Each target takes ``BLOCK``. Each has a self-test that feeds it a bad input: a netlist with lane 0's zoom
+gate tied open, a patch that the watch cannot see, and at one lane a top without its idle gates.
+
+One-lane block
+--------------
+
+The same bench serves both blocks. ``design_one_lane.json`` gives it the define ``SPD_TB_LANES`` = 1, with
+which it instantiates ``spd_one_lane`` as ``dut``, selects the one-lane cases (``tests/cases/single_*``,
+which the model writes with one offset per step) and applies the one-lane rules. It runs the same twelve
+runs as the two-lane block, in about 16 s of simulation at either grade.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Run
+     - What it checks at one lane
+   * - ``ID``
+     - ``regs``
+     - 0x53504411 after reset, after writes, with late requests and in test mode
+   * - steps
+     - ``sweep3``
+     - a sweep of 16 entries takes 16 steps, and ``STEP`` shows each step
+   * - ``bist_absent``
+     - ``mbist``
+     - a read of each present memory followed by each absent one (select 4 to 7): zero with ``mbist_rvalid``
+       at edge ``t + 4``, 28 reads; writes to absent memories change nothing and ``mbist_all`` writes four
+   * - record order
+     - every run
+     - records leave in table order, each entry's bins in order, with the two-beat format
+   * - ``one_lane``
+     - ``one_lane``
+     - runs as at two lanes; the bench notes that the one-lane power share does not apply
+   * - ``frame_cycles``
+     - ``workload``
+     - 4,898 cycles a frame pair at R = 8 (two steps of one offset)
+
+Each new check was seen to fail on a broken copy of the RTL, run without assertions: an ``ID`` of two
+lanes, a sequencer that takes two entries a step, a BIST unit that drops absent reads (21 errors) or keeps
+the old word (20), absent writes that land on memories 0 to 3 (8), and a record pick that does not wrap (18).
+
+Restart case
+~~~~~~~~~~~~
+
+The ``sweep3`` run ends with ``restart``: one offset in all 16 table entries, the same near-full-scale
+multitone in every step, every bin passing, so that each step's records are compared with the model after
+a restart of the zoom unit (16 steps at one lane, 8 at two). An integrator enable without ``step_clear``
+keeps the last step's state into the next one. It failed ``sweep3`` at both lane counts, from zero and from
+random start states, in the simulator and in Verilator without assertions, with 3 to 9 record errors. The
+fault moves only the second windowed sample of a step, so each step flips a record with a probability of
+about 0.2 to 0.5, and a run of 15 or 16 restarts can miss it, at a rate estimated at 1 to 3%.
+
+Mutant draws of release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The three draws ran on both blocks on the RTL and bench of commit ``6ddef1f``. Every input that the
+sign-off command lists in the draws' ``report.json`` has the same hash as at that commit. The RTL of the
+later commit ``ee428a0`` differs only in the assertion ``grant_names_lane`` of ``spd_records.sv``, which
+the mutant runs leave out, so the draws hold for it too. The watch and replay results below were taken on
+``ee428a0``. Each draw used
+this command, with ``--seed 2`` or ``--seed 3`` added for the other draws, and two draws ran at a time::
+
+    signoff run signoff/spd.toml --only mutants -j 4 --out build/mut15/two_d0
+    signoff run signoff/spd_one_lane.toml --only mutants -j 4 --out build/mut15/one_d0
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Block
+     - All modules
+     - Control logic
+     - Proved equivalent
+     - Set aside
+     - Verdict
+     - Wall time
+   * - default
+     - ``spd``
+     - 27 of 30
+     - 15 of 20
+     - 2 and 1
+     - none
+     - pass
+     - 6 min 40 s
+   * - ``--seed 2``
+     - ``spd``
+     - 26 of 30
+     - 14 of 20
+     - 1 and 1
+     - 1 (all modules)
+     - pass
+     - 5 min 30 s
+   * - ``--seed 3``
+     - ``spd``
+     - 25 of 30
+     - 14 of 20
+     - 1 and 1
+     - none
+     - fail, one below the bar of 26
+     - 6 min 3 s
+   * - default
+     - ``spd_one_lane``
+     - 27 of 30
+     - 18 of 20
+     - 2 and 1
+     - none
+     - pass
+     - 5 min 22 s
+   * - ``--seed 2``
+     - ``spd_one_lane``
+     - 26 of 30
+     - 18 of 20
+     - 0 and 2
+     - 1 (all modules)
+     - pass
+     - 3 min 8 s
+   * - ``--seed 3``
+     - ``spd_one_lane``
+     - 25 of 30
+     - 13 of 20
+     - 1 and 0
+     - none
+     - fail, one below both bars (26 and 14)
+     - 5 min 41 s
+
+The equivalents are given for all modules and then for control logic. Both set-aside mutants are number 4,
+the SCE pin of a capture gate stuck at 0, which shows only in scan mode. The logs of the ``--seed 2`` draws
+also say that four mutants were set aside by rule and redrawn, while ``mutants.csv`` and the items list one.
+
+On the two-lane block the ``--seed 2`` and ``--seed 3`` draws are those of the previous run, mutant for
+mutant. The default draw moved. ``u_zoom.delay1[79]`` inverted (number 22) is now caught by the ``decim``
+run, in the ``decim17_pair`` case. The draw now also holds two survivors that it did not hold before:
+``set_threshold[3]`` stuck at 0 and a BIST access term, so it ends one lower over all modules (27 of 30).
+
+Survivors of release 1.4
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+Every power-only survivor has a patch in ``tests/cases/mutants`` that ``make gate-watch-replay`` runs, and
+the clock gate watch fails each of them with the RTL's assertions left out. The functional survivors are
+reached by inputs that the interface allows. Tests that would catch the others are described
+below the table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Class
+     - Survivors (number, place, change)
+   * - ``spd`` default
+     - power only
+     - 9 (``spd_mbist.sv:126``, ``mbist_wen`` stuck at 1 in the BIST access term: the selected SRAM is
+       enabled in every BIST cycle, caught by the watch's memory test rule), 96 (``spd_lane.sv:141``,
+       ``test_start`` stuck at 1 in ``lane_work``, lane gate), 100 and 105 (``spd_zoom.sv:122``,
+       ``sum_valid`` stuck at 1 or inverted, zoom gate)
+   * - ``spd`` default
+     - functional
+     - 10 (``spd_sequencer.sv:167``, ``set_threshold[3]`` stuck at 0): no run sets bit 3 of ``THRESHOLD``
+   * - ``spd`` default
+     - invisible
+     - 1 (``spd_regfile.sv:335``, ``dropped[5]`` stuck at 0) and 91 (``spd_lane.sv:260``, ``~engine_idle``
+       stuck at 0 in ``frame_dropped``): no frame is ever dropped, because the engine's frame takes fewer
+       cycles than the shortest fill. 101 (``spd_lane.sv:200``, ``start`` stuck at 1 for ``band_q``): the
+       lane reloads the band that the sequencer holds for the whole step.
+   * - ``spd`` ``--seed 2``
+     - power only
+     - 2 and 92 (``spd_zoom.sv:122``, ``sum_valid`` or the whole enable stuck at 1, zoom gate), 5
+       (``spd_fft.sv:240``, the drain period's read kept, frame word read twice), 91 (``spd_lane.sv:151``,
+       lane gate enable stuck at 1), 95 (``spd_clock_gate.sv:14``, reset term inverted, gate closed in
+       reset), 100 (``spd_regfile.sv:314``, ``|frame_dropped`` inverted, dropped-frame gate), 104
+       (``spd_cmul.sv:39``, multiplier load stuck at 1 for ``b_im_q``, product without a load)
+   * - ``spd`` ``--seed 2``
+     - invisible
+     - 6 (``spd_regfile.sv:302``, ``dropped_enable`` stuck at 0): the counter is zero from reset, no frame is
+       dropped, and a write of ``DROPPED`` only clears it
+   * - ``spd`` ``--seed 2``
+     - record timing only
+     - 19 and 93 (``spd_coherence.sv:84``, the issue condition)
+   * - ``spd`` ``--seed 3``
+     - power only
+     - 5, 29 and 108 (``spd_lane.sv:141``, ``take``, the first terms or the test's ``busy`` inverted in
+       ``lane_work``, lane gate), 30 (``spd_lane.sv:151``, lane gate enable stuck at 1), 10
+       (``spd_sram.sv:30``, read enable high on writes), 97 (``spd_zoom.sv:445``, ``sum_valid`` never reset,
+       zoom gate clock unknown after reset)
+   * - ``spd`` ``--seed 3``
+     - functional
+     - 6 (``spd_accum.sv:172``, ``mag_din[30]`` stuck at 0): only a bin summed to ``2**30``, after about
+       2,731 frames of a full-scale tone, reaches it
+   * - ``spd`` ``--seed 3``
+     - invisible
+     - 92 (``spd_lane.sv:200``, ``start`` inverted for ``threshold_q``): the lane reloads the threshold that
+       the sequencer holds for the whole step. 98 (``spd_fft.sv:207``, the slot counter's value after an
+       abort): the engine is idle after an abort and the next start clears the counter. 99
+       (``spd_fft.sv:317``, ``product_re`` and ``product_im`` loaded in every slot): in the product pass the
+       multiplier's output holds from slot 3 to slot 1, so the extra loads take the same product, and in
+       the butterfly passes nothing reads the register.
+   * - ``spd`` ``--seed 3``
+     - record timing only
+     - 101 (``spd_coherence.sv:109``, the wait condition)
+   * - ``spd_one_lane`` default
+     - power only
+     - 93 (``spd_zoom.sv:122``, ``sum_valid`` stuck at 1, zoom gate), 110 (``spd_lane.sv:141``, the first four
+       terms of ``lane_work`` stuck at 1, lane gate)
+   * - ``spd_one_lane`` default
+     - functional
+     - 8 (``spd_sequencer.sv:167``, ``set_threshold[3]`` stuck at 0): no run sets bit 3 of ``THRESHOLD``.
+       29 (``spd_lane.sv:240``, bit 2 of ``frames_taken + 1`` stuck at 0): no case has more than four frames.
+   * - ``spd_one_lane`` default
+     - invisible
+     - 1 (``spd_regfile.sv:335``, ``dropped[5]`` stuck at 0): no frame is ever dropped
+   * - ``spd_one_lane`` ``--seed 2``
+     - power only
+     - 0 (``spd_zoom.sv:122``, ``sum_valid`` stuck at 1, zoom gate), 3 (``spd_fft.sv:240``, drain read kept),
+       91 (``spd_lane.sv:151``, lane gate enable stuck at 1)
+   * - ``spd_one_lane`` ``--seed 2``
+     - functional
+     - 28 (``spd_lane.sv:242``, bit 7 of ``frames_taken + 1`` stuck at 0): no case has more than 127 frames
+   * - ``spd_one_lane`` ``--seed 2``
+     - invisible
+     - 5 (``spd_regfile.sv:302``, ``dropped_enable`` stuck at 0), as on the two-lane block
+   * - ``spd_one_lane`` ``--seed 2``
+     - record timing only
+     - 93 (``spd_coherence.sv:84``, the issue condition)
+   * - ``spd_one_lane`` ``--seed 3``
+     - power only
+     - 5, 23 and 100 (``spd_lane.sv:141``, ``take``, the first terms or the test's ``busy`` inverted in
+       ``lane_work``, lane gate), 9 (``spd_sram.sv:30``, read enable high on writes), 95
+       (``spd_zoom.sv:445``, ``sum_valid`` never reset), 108 (``spd_fft.sv:298``, ``~slot_q[1]`` stuck at 1
+       in the transform's multiplier load, caught by the watch's rule of two loads in four engine cycles)
+   * - ``spd_one_lane`` ``--seed 3``
+     - functional
+     - 2 (``spd_records.sv:87``, ``fill[1]`` stuck at 0 in ``waiting``): a buffer of two records counts as
+       empty, and the sweep hangs if the port holds ``spur_tready`` low behind a second beat while the lane
+       pushes its second record. 6 (``spd_accum.sv:172``, ``mag_din[30]`` stuck at 0), as on the two-lane
+       block.
+   * - ``spd_one_lane`` ``--seed 3``
+     - invisible
+     - 91 (``spd_lane.sv:200``, ``start`` inverted for ``threshold_q``) and 96 (``spd_fft.sv:207``), as on
+       the two-lane block. 99 (``spd_regfile.sv:127``, ``req_seen`` never reset): its gate is open in
+       reset, so the flop loads the synchronizer's reset value at the first edge of every reset.
+   * - ``spd_one_lane`` ``--seed 3``
+     - record timing only
+     - 97 (``spd_coherence.sv:109``, the wait condition)
+
+Counting the power-only survivors as caught, as the watch does in the simulator, gives the figures below.
+The sign-off command cannot count them, because its design check refuses a bench that looks inside the
+block, so the verdicts above stand.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - ``spd``
+     - ``spd_one_lane``
+   * - default
+     - 28 of 30, 18 of 20
+     - 27 of 30, 20 of 20
+   * - ``--seed 2``
+     - 28 of 30, 19 of 20
+     - 28 of 30, 19 of 20
+   * - ``--seed 3``
+     - 29 of 30, 16 of 20
+     - 28 of 30, 16 of 20
+
+Gate watch at one lane
+^^^^^^^^^^^^^^^^^^^^^^
+
+``make gate-watch BLOCK=spd_one_lane`` passes all twelve runs on the one-lane RTL. It watches 69 gates,
+six of them the one-lane block's own idle gates (two in the input stage, one each in the register file,
+the sequencer, the record arbiter and the BIST unit), and in the ``idle`` run judges 46,924 edges of
+those six in quiet windows. The sequencer's idle gate stays open while a started sweep waits for input
+(5,936 edges in the ``idle`` run), which the clock-gating rules allow as the sequencer's wait state. The
+watch therefore follows the sweep from the writes of ``CTRL`` and lets that gate run only then.
+
+``make gate-watch-replay BLOCK=spd_one_lane`` passes with 23 patches: the 17 of the two-lane replay, which
+all apply to the shared RTL, and six that hold each idle gate open. On the two-lane block the replay passes
+with 17 patches, and ``make gate-watch`` still passes with the figures of the previous run (93 gates,
+382,143 edges checked quiet in the ``idle`` run). ``make mutant-replay`` passes with all 22 patches on
+both blocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Seen to fail on
+   * - the watch's count of idle gates (``make gate-watch-idle-selftest BLOCK=spd_one_lane``)
+     - the one-lane top with ``IDLE_GATES`` set to 0: "found 0 idle gates of 6"
+   * - the idle gates in quiet windows
+     - each of the six gates held open (``tests/cases/mutants/watch_one_lane``), the sequencer's with
+       2,874 faults outside the waiting sweep
+   * - memory test accesses only after a port request
+     - ``mbist_request_write_stuck_high.patch`` (two-lane default 9), 186 faults in the ``mbist`` run
+   * - at most two transform loads in four engine cycles
+     - ``transform_load_slot_stuck_high.patch`` (one-lane ``--seed 3`` 108), 8,254 faults in the
+       ``one_lane`` run
+   * - the one-lane replay
+     - ``make gate-watch-replay-selftest BLOCK=spd_one_lane``: the comb delay bit, which the watch does not
+       see
+
+After these draws, the ``levels`` run gained a check of the threshold's bit 3 (commit ``fb4adee``),
+which fails the ``set_threshold[3]`` survivor at both lane counts, so the release run's default draw is
+expected to catch it. The other functional survivors have no test in the bench. Bits 2 and 7 of the frame
+counter need a case of more than 4 or 127 frames, which ``make long-sim`` (4,096 frames) would give, but it
+was not run on release 1.4. The record buffer survivor needs ``spur_tready`` held low behind a second beat
+while the lane pushes its second record, and ``mag_din[30]`` needs about 2,731 frames of a full-scale tone.
+The netlist watch was not run at one lane.
 
 The project's own checks
 ------------------------
