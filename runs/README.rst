@@ -188,3 +188,21 @@ record says otherwise, with ``clk`` at 7.52 ns up to record 08 and at 6.66 ns fr
      - not recorded
      - 0
      - 950,348
+   * - 16_one_lane_floorplan
+     - ee428a0
+     - one-lane trial placements with global route
+     - +0.385, +0.372, +0.536 (placed estimate)
+     - 0
+     - -
+     - 85 (200 tracks), 6 (7 tracks), 10 (12 tracks) edges over derated capacity, 0 over raw
+     - -
+     - 873,698 (attempt C)
+   * - 17_one_lane_block
+     - a24c25a
+     - one-lane block, SIGNOFF PASS (work tree, --record), both grades
+     - +0.438 (150 MHz), +1.298 (133 MHz)
+     - 0
+     - +0.087
+     - not recorded
+     - 0
+     - 534,201
