@@ -13,6 +13,9 @@ steps=(
     "mutant-replay-selftest:make mutant-replay-selftest"
     "power-breakdown-selftest:make power-breakdown-selftest"
     "clock-edges-selftest:make clock-edges-selftest"
+    "gate-watch:make gate-watch"
+    "gate-watch-replay:make gate-watch-replay"
+    "gate-watch-replay-selftest:make gate-watch-replay-selftest"
     "flow:make place"
     "equivalence:make equivalence"
     "early:make signoff-early"
@@ -23,6 +26,9 @@ steps=(
     # The model step above checks the one-lane cases too.
     "one-lane-function:${one} signoff-function"
     "one-lane-function-150:${one} signoff-function-150"
+    "one-lane-gate-watch:${one} gate-watch"
+    "one-lane-gate-watch-replay:${one} gate-watch-replay"
+    "one-lane-gate-watch-idle-selftest:${one} gate-watch-idle-selftest"
 
     # One-lane block: layout through global placement with its stage checks, then its own checks
     "one-lane-flow:${one} place"
