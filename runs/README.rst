@@ -206,3 +206,12 @@ record says otherwise, with ``clk`` at 7.52 ns up to record 08 and at 6.66 ns fr
      - not recorded
      - 0
      - 534,201
+   * - 18_release_1_4
+     - a24c25a
+     - SIGNOFF PASS (release), both blocks at both grades, hand-off of both
+     - +0.143 / +1.003 (two-lane), +0.438 / +1.298 (one-lane)
+     - 0
+     - +0.094 (two-lane), +0.087 (one-lane)
+     - not recorded
+     - 0
+     - 950,348 (two-lane), 534,201 (one-lane)
