@@ -783,8 +783,9 @@ case byte for byte.
 What was not run
 ----------------
 
-On release 1.3's RTL the sign-off runs drew the default mutants only (28 of 30, and 15 of 20 in control
-logic, at both grades). The draws of ``--seed 2`` and ``--seed 3`` were last run on release 1.2's RTL. The
-long average was not run again. The default draw's survivors include ``u_zoom.delay1[79]`` inverted (bit 23
-of a comb delay), which no bench run detects and which was not traced further, and ``u_lane.start`` stuck
-at 1 for ``band_q``, which reloads the value that the sequencer holds for the whole step.
+On release 1.4 the three draws ran on both blocks on commit ``6ddef1f``, before the threshold check was
+added; the release run drew the default mutants only (28 of 30 on both blocks, 15 of 20 in control logic
+on ``spd`` and 18 of 20 on ``spd_one_lane``). The long average (``make long-sim``) was not run again, so
+the frame counter survivors that it would reach stay unanswered. The clock-gate watch ran on the one-lane
+RTL but not on its netlists. The functional survivors listed in section Mutant draws of release 1.4, other
+than the threshold's bit 3, have no test in the bench.
