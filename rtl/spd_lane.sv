@@ -45,6 +45,12 @@ module spd_lane #(
     logic               lane_gate_enable;
     logic               lane_work;
     logic               engine_gate_enable;
+    logic               fft_clk;
+    logic               accum_clk;
+    logic               test_clk;
+    logic               fft_gate_enable;
+    logic               accum_gate_enable;
+    logic               test_gate_enable;
     logic               lane_done_next;
     logic               start;
     logic               finish;
@@ -437,10 +443,64 @@ module spd_lane #(
     engine_clock_follows_work: assert property (@(posedge engine_clk) disable iff (rst_n !== 1'b1 || scan_en)
         (engine_busy | $past(engine_busy)) !== 1'b0);
 
+    // Unit clocks below the engine clock: the transform, the accumulate unit and the coherence test each
+    // run only on their own work. Each enable is the unit's busy term or its start term, which is also its
+    // clear; an abort clears a unit's state only while it is busy, when its gate is open. The accumulate
+    // unit starts on each product the transform announces, and the test's busy term holds its record slot,
+    // so its gate stays open while the record buffer holds a record back. Each enable is taken in the cycle
+    // before the edge that it lets through, as the gate cell latches it while the clock is low.
+    assign fft_gate_enable = fft_busy | engine_start_q;
+    assign accum_gate_enable = accum_busy | product_ahead;
+    assign test_gate_enable = test_busy | test_start_q;
+
+    spd_clock_gate u_fft_gate (
+        .clk         (engine_clk),
+        .rst_n       (rst_n),
+        .enable      (fft_gate_enable),
+        .test_enable (scan_en),
+        .gated_clk   (fft_clk)
+    );
+
+    spd_clock_gate u_accum_gate (
+        .clk         (engine_clk),
+        .rst_n       (rst_n),
+        .enable      (accum_gate_enable),
+        .test_enable (scan_en),
+        .gated_clk   (accum_clk)
+    );
+
+    spd_clock_gate u_test_gate (
+        .clk         (engine_clk),
+        .rst_n       (rst_n),
+        .enable      (test_gate_enable),
+        .test_enable (scan_en),
+        .gated_clk   (test_clk)
+    );
+
+    // Check each unit's gate both ways: its clock has no edge without its work, and its work finds both its
+    // own gate and the engine gate open
+    fft_clock_follows_work: assert property (@(posedge fft_clk) disable iff (rst_n !== 1'b1 || scan_en)
+        (!rst_n | fft_gate_enable) !== 1'b0);
+
+    fft_work_finds_gate_open: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || scan_en)
+        (fft_busy | engine_start_q) |-> (engine_gate_enable & fft_gate_enable));
+
+    accum_clock_follows_work: assert property (@(posedge accum_clk) disable iff (rst_n !== 1'b1 || scan_en)
+        (!rst_n | accum_gate_enable) !== 1'b0);
+
+    accum_work_finds_gate_open: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || scan_en)
+        (accum_busy | product_ahead) |-> (engine_gate_enable & accum_gate_enable));
+
+    test_clock_follows_work: assert property (@(posedge test_clk) disable iff (rst_n !== 1'b1 || scan_en)
+        (!rst_n | test_gate_enable) !== 1'b0);
+
+    test_work_finds_gate_open: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || scan_en)
+        (test_busy | test_start_q) |-> (engine_gate_enable & test_gate_enable));
+
     assign frame_word = engine_sel ? pong_word : ping_word;
 
     spd_fft u_fft (
-        .clk           (engine_clk),
+        .clk           (fft_clk),
         .rst_n         (rst_n),
         .abort         (abort),
         .start         (engine_start_q),
@@ -471,14 +531,16 @@ module spd_lane #(
     assign mul_b_im = test_mul_load ? test_b_im : fft_b_im;
 
     spd_cmul u_cmul (
-        .clk  (engine_clk),
-        .load (mul_load),
-        .a_re (mul_a_re),
-        .a_im (mul_a_im),
-        .b_re (mul_b_re),
-        .b_im (mul_b_im),
-        .re   (mul_re),
-        .im   (mul_im)
+        .clk     (engine_clk),
+        .rst_n   (rst_n),
+        .scan_en (scan_en),
+        .load    (mul_load),
+        .a_re    (mul_a_re),
+        .a_im    (mul_a_im),
+        .b_re    (mul_b_re),
+        .b_im    (mul_b_im),
+        .re      (mul_re),
+        .im      (mul_im)
     );
 
     // Check that a product changes only three engine cycles after a load, so that the multiplier
@@ -487,7 +549,7 @@ module spd_lane #(
         $changed(mul_re) || $changed(mul_im) |-> $past(mul_load, 3));
 
     spd_accum u_accum (
-        .clk           (engine_clk),
+        .clk           (accum_clk),
         .rst_n         (rst_n),
         .abort         (abort),
         .first         (first_q),
@@ -506,7 +568,7 @@ module spd_lane #(
     );
 
     spd_coherence u_coherence (
-        .clk          (engine_clk),
+        .clk          (test_clk),
         .rst_n        (rst_n),
         .abort        (abort),
         .start        (test_start_q),
