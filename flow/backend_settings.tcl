@@ -21,6 +21,10 @@ set cts_cluster_size 8
 set cts_cluster_diameter 100
 set cts_max_skew 0.15
 set cts_mend_buffer sg13g2_buf_4
+# Each clock gate stands at the centre of its registers in both blocks (the one-lane block's record gave
+# +0.30 ns of setup at 6.66 ns from it), a master gate at the centre of the gates and registers below it
+set clock_gates_at_loads 1
+set clock_gate_cell sg13g2_slgcp_1
 
 # Ports
 set port_buffer sg13g2_buf_4

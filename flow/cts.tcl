@@ -34,33 +34,53 @@ if {$bare_ports > 0} {
 # net can run hundreds of microns to its registers. Gates of the SRAMs are left alone: the memory gates
 # are hung on the lane's trunk below.
 if {[info exists clock_gates_at_loads] && $clock_gates_at_loads} {
-    set moved 0
+    # Gates nest up to four deep (lane, engine, unit and multiplier stage gates), and a master gate's loads
+    # include the gates below it, so the moves repeat until no gate moves: each pass settles one more level.
+    set gates {}
     foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] ne $clock_gate_cell} {
-            continue
-        }
-        set sum_x 0
-        set sum_y 0
-        set loads 0
-        foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
-            set load [$iterm getInst]
-            if {$load eq $inst} {
-                continue
-            }
-            if {[[$load getMaster] isBlock]} {
-                set loads 0
-                break
-            }
-            set box [$load getBBox]
-            incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
-            incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
-            incr loads
-        }
-        if {$loads > 0} {
-            $inst setLocation [expr {$sum_x / $loads}] [expr {$sum_y / $loads}]
-            incr moved
+        if {[[$inst getMaster] getName] eq $clock_gate_cell} {
+            lappend gates $inst
         }
     }
+    set moved {}
+    for {set pass 1} {$pass <= 8} {incr pass} {
+        set changed 0
+        foreach inst $gates {
+            set sum_x 0
+            set sum_y 0
+            set loads 0
+            foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+                set load [$iterm getInst]
+                if {$load eq $inst} {
+                    continue
+                }
+                if {[[$load getMaster] isBlock]} {
+                    set loads 0
+                    break
+                }
+                set box [$load getBBox]
+                incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+                incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+                incr loads
+            }
+            if {$loads > 0} {
+                set x [expr {$sum_x / $loads}]
+                set y [expr {$sum_y / $loads}]
+                if {[$inst getLocation] ne [list $x $y]} {
+                    $inst setLocation $x $y
+                    incr changed
+                }
+                dict set moved [$inst getName] 1
+            }
+        }
+        if {$changed == 0} {
+            break
+        }
+    }
+    if {$changed != 0} {
+        error "cts: clock gates still moving after $pass passes"
+    }
+    set moved [dict size $moved]
     detailed_placement
     puts "cts: placed $moved clock gates at the centre of their registers"
 }

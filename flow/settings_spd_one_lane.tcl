@@ -29,7 +29,3 @@ set unit_regions {
 }
 # The areas cover the whole core, so cells that vote for no area join the west one
 set unit_region_default west
-
-# Clock tree: each gate stands at the centre of its registers
-set clock_gates_at_loads 1
-set clock_gate_cell sg13g2_slgcp_1
