@@ -81,6 +81,10 @@ module spd_cmul (
 
     // Check each stage gate both ways: no stage edge without a load one or two cycles before, and each
     // such load finds the stage's gate open. An unknown state before the first reset is passed over.
+    // Check that the held operands change only on a load, since the stages now take them only once
+    operands_follow_load: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || scan_en)
+        ($changed(a_re_q) || $changed(a_im_q) || $changed(b_re_q) || $changed(b_im_q)) |-> $past(load));
+
     stage1_clock_follows_load: assert property (@(posedge stage1_clk) disable iff (rst_n !== 1'b1 || scan_en)
         (!rst_n | load_q1) !== 1'b0);
 
