@@ -144,7 +144,10 @@ ci:
 	bash scripts/ci.sh
 -include scripts/checks.mk
 -include scripts/mutants.mk
+-include scripts/gate_checks.mk
 -include flow/backend.mk
 -include flow/views.mk
 -include tests/long_sim.mk
 -include flow/eco_layout.mk
+-include scripts/records_abort.mk
+-include tools/records_proof.mk

@@ -16,6 +16,7 @@ steps=(
     "gate-watch:make gate-watch"
     "gate-watch-replay:make gate-watch-replay"
     "gate-watch-replay-selftest:make gate-watch-replay-selftest"
+    "gate-watch-unit-selftest:make gate-watch-unit-selftest"
     "flow:make place"
     "equivalence:make equivalence"
     "early:make signoff-early"
@@ -29,6 +30,10 @@ steps=(
     "one-lane-gate-watch:${one} gate-watch"
     "one-lane-gate-watch-replay:${one} gate-watch-replay"
     "one-lane-gate-watch-idle-selftest:${one} gate-watch-idle-selftest"
+    "one-lane-records-abort:${one} records-abort"
+    "one-lane-records-abort-selftest:${one} records-abort-selftest"
+    "one-lane-records-proof:${one} records-proof"
+    "one-lane-records-proof-selftest:${one} records-proof-selftest"
 
     # One-lane block: layout through global placement with its stage checks, then its own checks
     "one-lane-flow:${one} place"

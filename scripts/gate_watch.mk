@@ -3,10 +3,12 @@
 GATE_WATCH_DIR     ?= $(BUILD)/checks/gate_watch
 GATE_WATCH_JOBS    ?= $(THREADS)
 GATE_WATCH_NETLIST ?= $(firstword $(wildcard $(BUILD)/final/$(TOP).v) $(SYNTH_NETLIST))
-GATE_WATCH_FILES   := tb/spd_gate_watch.sv tb/spd_gate_watch_bind.sv
+GATE_WATCH_FILES   := tb/spd_gate_watch.sv tb/spd_gate_watch_bind.sv tb/spd_records_watch.sv tb/spd_records_watch_bind.sv
 GATE_WATCH_DESIGN  ?= $(or $(DESIGN),design.json)
-GATE_WATCH_COMMAND  = $(PYTHON) scripts/gate_watch.py --simulator "$(SIM_RUN)" --jobs $(GATE_WATCH_JOBS) \
-                      --design $(GATE_WATCH_DESIGN) --idle-gates $(GATE_WATCH_IDLE_GATES)
+GATE_WATCH_SIM     ?= $(SIM_RUN)
+GATE_WATCH_COMMAND  = $(PYTHON) scripts/gate_watch.py --simulator "$(GATE_WATCH_SIM)" --jobs $(GATE_WATCH_JOBS) \
+                      --design $(GATE_WATCH_DESIGN) --idle-gates $(GATE_WATCH_IDLE_GATES) \
+                      --unit-gates $(GATE_WATCH_UNIT_GATES)
 GATE_WATCH_REPLAY   = $(PYTHON) scripts/mutant_replay.py --simulator "$(SIM_RUN)" --file-list $(FILE_LIST) \
                       --design $(GATE_WATCH_DESIGN) --watch $(GATE_WATCH_FILES)
 
@@ -14,9 +16,14 @@ GATE_WATCH_REPLAY   = $(PYTHON) scripts/mutant_replay.py --simulator "$(SIM_RUN)
 # file, the sequencer, the record arbiter and the BIST unit
 GATE_WATCH_IDLE_GATES ?= $(if $(filter 1,$(LANES)),6,0)
 
+# Each lane gates its transform, accumulate unit and coherence test below the engine gate, and its
+# multiplier's two product stages
+GATE_WATCH_UNIT_GATES ?= $(if $(filter 1,$(LANES)),5,10)
+
 # Power-only survivors of the default, --seed 2 and --seed 3 draws, judged in the idle run unless a patch
-# names its own runs, and the multiplier's operand load, judged in the workload. The one-lane block adds
-# its own idle gates, each held open.
+# names its own runs, and the multiplier's operand load, judged in the workload. The gates below the engine
+# gate follow, each held open and, for the units, each without its busy or its start term, all judged in the
+# workload. The one-lane block adds its own idle gates, each held open.
 GATE_WATCH_CASES ?= $(addprefix $(MUTANT_CASES)/, \
     lane_test_start_stuck_high.patch \
     zoom_sum_valid_stuck_high.patch \
@@ -28,11 +35,22 @@ GATE_WATCH_CASES ?= $(addprefix $(MUTANT_CASES)/, \
     lane_take_inverted.patch \
     lane_work_inverted.patch \
     lane_test_busy_inverted.patch \
+    fft_gate_pin_stuck_high.patch \
+    accum_gate_pin_stuck_high.patch \
+    test_gate_pin_stuck_high.patch \
+    multiplier_stage1_gate_stuck_high.patch \
+    multiplier_stage2_gate_stuck_high.patch \
+    fft_gate_busy_dropped.patch \
+    fft_gate_start_dropped.patch \
+    accum_gate_busy_dropped.patch \
+    accum_gate_start_dropped.patch \
+    test_gate_busy_dropped.patch \
+    test_gate_start_dropped.patch \
     watch $(if $(filter 1,$(LANES)),watch_one_lane))
 GATE_WATCH_BUSY_CASES ?= $(MUTANT_CASES)/multiplier_load_stuck_high.patch
 
 .PHONY: gate-watch gate-watch-netlist gate-watch-netlist-selftest gate-watch-replay gate-watch-replay-selftest \
-        gate-watch-idle-selftest
+        gate-watch-idle-selftest gate-watch-unit-selftest
 
 # Every bench run on the RTL: no gate clocked in a quiet window, none closed in reset
 gate-watch:
@@ -99,3 +117,25 @@ gate-watch-idle-selftest:
 	    || { cat $(GATE_WATCH_IDLE_BAD)/selftest.log; echo "gate-watch-idle-selftest: failed for another reason"; exit 1; }
 	@grep "FAIL" $(GATE_WATCH_IDLE_BAD)/selftest.log
 	@echo "gate-watch-idle-selftest: refused as expected"
+
+# The watch must refuse the transform's gate held open with the RTL's assertions left out. The workload
+# holds no quiet window, so only the unit rule can see it.
+GATE_WATCH_UNIT_BAD := $(GATE_WATCH_DIR)/unit_selftest
+gate-watch-unit-selftest: GATE_WATCH_SIM = $(SIM_RUN) --no-assert
+gate-watch-unit-selftest:
+	@echo "gate-watch-unit-selftest: the transform's gate enable stuck at 1, RTL assertions left out"
+	@mkdir -p $(GATE_WATCH_UNIT_BAD)
+	@patch --batch --silent -o $(GATE_WATCH_UNIT_BAD)/spd_lane.sv rtl/spd_lane.sv \
+	    $(MUTANT_CASES)/fft_gate_pin_stuck_high.patch \
+	    || { echo "gate-watch-unit-selftest: the patch does not apply"; exit 1; }
+	@sed 's|^rtl/spd_lane\.sv$$|$(GATE_WATCH_UNIT_BAD)/spd_lane.sv|' $(FILE_LIST) > $(GATE_WATCH_UNIT_BAD)/files.f
+	@! cmp -s $(FILE_LIST) $(GATE_WATCH_UNIT_BAD)/files.f \
+	    || { echo "gate-watch-unit-selftest: rtl/spd_lane.sv was not found in $(FILE_LIST)"; exit 1; }
+	@if $(GATE_WATCH_COMMAND) --out $(GATE_WATCH_UNIT_BAD)/run --file-list $(GATE_WATCH_UNIT_BAD)/files.f \
+	    --runs +test=workload > $(GATE_WATCH_UNIT_BAD)/selftest.log 2>&1; then \
+	    cat $(GATE_WATCH_UNIT_BAD)/selftest.log; echo "gate-watch-unit-selftest: the watch passed a bad input"; exit 1; fi
+	@grep -q "+test=workload: FAIL .*u_fft_watch passed a unit clock edge with no work" \
+	    $(GATE_WATCH_UNIT_BAD)/selftest.log \
+	    || { cat $(GATE_WATCH_UNIT_BAD)/selftest.log; echo "gate-watch-unit-selftest: failed for another reason"; exit 1; }
+	@grep "FAIL" $(GATE_WATCH_UNIT_BAD)/selftest.log
+	@echo "gate-watch-unit-selftest: refused as expected"

@@ -58,6 +58,8 @@ def main():
     parser.add_argument("--quiet-run", default="+test=idle", help="run that must hold quiet windows")
     parser.add_argument("--idle-gates", type=int, default=0,
                         help="gates that the block builds under IDLE_GATES, each to be watched")
+    parser.add_argument("--unit-gates", type=int, default=0,
+                        help="gates below the engine gates, each judged against its unit's work on the RTL")
     parser.add_argument("--jobs", type=int, default=1)
     parser.add_argument("--timeout", type=int, default=900)
     args = parser.parse_args()
@@ -76,12 +78,12 @@ def main():
         args.simulator += " " + args.netlist_options
         # Every gate cell of the netlist is watched, those that synthesis added too
         expected = len(re.findall(r"^\s*sg13g2_slgcp_1\s", Path(args.netlist).read_text(), re.M))
-        say(f"netlist {args.netlist}, {expected} gate cells")
+        say(f"netlist {args.netlist}, {expected} gate cells, unit gates not judged")
     else:
         design_files = rtl_sources(args.file_list)
-        watch = [WATCH, BIND_RTL]
+        watch = [WATCH, BIND_RTL, "tb/spd_records_watch.sv", "tb/spd_records_watch_bind.sv"]
         expected = None
-        say(f"RTL from {args.file_list}")
+        say(f"RTL from {args.file_list}, {args.unit_gates} unit gates")
     defines = bench_defines(design)
     say(f"top {design['top']}, bench defines {' '.join(defines)}")
     files = [*defines, *kit_models(), *design_files, *design["bench"]["files"], *watch]
@@ -119,10 +121,13 @@ def main():
                        f"({figures['idle gate edges checked quiet']} idle), "
                        f"{figures['held-word edges allowed']} held-word and "
                        f"{figures['sweep-wait edges allowed']} sweep-wait edges allowed, "
-                       f"{figures['product changes checked']} products of {figures['multipliers']} multipliers, "
+                       f"{figures['product changes checked']} products and {figures['operand changes checked']} "
+                       f"operand changes of {figures['multipliers']} multipliers, "
                        f"{figures['transform loads checked']} loads of {figures['transforms']} transforms, "
                        f"{figures['accesses checked']} accesses and {figures['memory test accesses checked']} "
-                       f"test accesses of {figures['memories']} memories")
+                       f"test accesses of {figures['memories']} memories, "
+                       f"{figures['unit work edges checked']} work and {figures['unit idle edges checked']} "
+                       f"idle edges of {figures['unit gates']} unit gates")
             if faults:
                 say(f"{where}: FAIL {figures['faults']} faults, first: {faults[0]}")
                 failures.append(where)
@@ -142,6 +147,10 @@ def main():
                   and figures["idle gate edges checked quiet"] == 0):
                 say(f"{where}: FAIL no idle gate was judged in a quiet window ({summary})")
                 failures.append(where)
+            elif expected is None and figures["unit gates"] != args.unit_gates:
+                say(f"{where}: FAIL the watch found {figures['unit gates']} unit gates of {args.unit_gates} "
+                    f"({summary})")
+                failures.append(where)
             elif expected is not None and gates != expected:
                 say(f"{where}: FAIL the watch found {gates} gates of {expected} ({summary})")
                 failures.append(where)
@@ -154,9 +163,12 @@ def main():
     if failures:
         say(f"FAIL {len(failures)} of {len(runs)} runs: {', '.join(failures)}")
         return 1
+    if args.netlist:
+        say("the multiplier, transform and unit rules have no module to bind to on a netlist, and did not run")
     say(f"PASS all {len(runs)} runs: no gate clocked in a quiet window, closed in reset or unknown after it, "
-        f"no product without its load, no crowded transform load, no SRAM write read through, no frame word "
-        f"read twice and no memory test access without its request")
+        f"no product or operand change without its load, no crowded transform load, no SRAM write read through, "
+        f"no frame word read twice, no memory test access without its request and no unit clock out of step "
+        f"with its work")
     return 0
 
 

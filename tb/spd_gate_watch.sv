@@ -20,11 +20,15 @@ package spd_gate_watch_pkg;
   longint sweep_edges = 0;
   int multipliers = 0;
   longint product_changes = 0;
+  longint operand_changes = 0;
   int transforms = 0;
   longint transform_loads = 0;
   int memories = 0;
   longint accesses = 0;
   longint test_accesses = 0;
+  int unit_gates = 0;
+  longint unit_work_edges = 0;
+  longint unit_idle_edges = 0;
   longint faults = 0;
 
   function automatic bit contains(string text, string part);
@@ -111,9 +115,12 @@ module spd_gate_quiet #(
     $write("%0d idle gate edges checked quiet, %0d held-word edges allowed, ", idle_quiet_edges, allowed_edges);
     $write("%0d sweep-wait edges allowed, ", sweep_edges);
     $write("%0d multipliers, %0d product changes checked, ", multipliers, product_changes);
+    $write("%0d operand changes checked, ", operand_changes);
     $write("%0d transforms, %0d transform loads checked, ", transforms, transform_loads);
     $write("%0d memories, %0d accesses checked, ", memories, accesses);
-    $display("%0d memory test accesses checked, %0d faults", test_accesses, faults);
+    $write("%0d memory test accesses checked, ", test_accesses);
+    $write("%0d unit gates, %0d unit work edges checked, ", unit_gates, unit_work_edges);
+    $display("%0d unit idle edges checked, %0d faults", unit_idle_edges, faults);
   end
 
 endmodule
@@ -213,12 +220,15 @@ module spd_gate_watch #(
 
 endmodule
 
-// Operand side of the watch, bound to each lane multiplier: a product changes only three edges after a load
+// Operand side of the watch, bound to each lane multiplier: a product changes only three edges after a load,
+// and the held operands change only on a load. The product stages take the operands one edge after the load,
+// so operands that follow the inputs between loads give the right product and are seen only here.
 module spd_product_watch #(
   parameter int REPORT_LIMIT = 3
 ) (
   input logic               clk,
   input logic               load,
+  input logic        [67:0] operands,
   input logic signed [34:0] re,
   input logic signed [34:0] im
 );
@@ -226,8 +236,10 @@ module spd_product_watch #(
 
   logic [34:0] last_re;
   logic [34:0] last_im;
+  logic [67:0] last_operands;
   logic [2:0] loads = '0;
   int unexpected = 0;
+  int unloaded = 0;
 
   initial multipliers++;
 
@@ -242,8 +254,18 @@ module spd_product_watch #(
           $error("gate watch: %m product changed with no operand load three edges before");
       end
     end
+    if (!core_in_reset && operands !== last_operands && !$isunknown(last_operands)) begin
+      operand_changes++;
+      if (loads[0] !== 1'b1) begin
+        faults++;
+        unloaded++;
+        if (unloaded <= REPORT_LIMIT)
+          $error("gate watch: %m operands changed with no load at the edge before");
+      end
+    end
     last_re = re;
     last_im = im;
+    last_operands = operands;
     loads = {loads[1:0], load === 1'b1};
   end
 
@@ -339,6 +361,80 @@ module spd_memory_watch #(
           $error("gate watch: %m took a memory test access with no write or read at the port the edge before");
       end
     end
+  end
+
+endmodule
+
+// Unit side of the watch, bound to each gate below the engine gate. The quiet windows above never see these
+// gates, since the engine clock runs for some other unit's work whenever one of them could be held open.
+// Each is judged at every edge of its parent clock against its own unit's work instead: the unit clock must
+// pass the edge after work and stop at every other. DELAY is the number of parent edges from the work to the
+// edge that it opens, so a multiplier stage behind a registered load is judged against that load.
+module spd_unit_watch #(
+  parameter int DELAY = 1,
+  parameter int REPORT_LIMIT = 3
+) (
+  input logic clk,
+  input logic rst_n,
+  input logic scan_en,
+  input logic work,
+  input logic unit_clk
+);
+  import spd_gate_watch_pkg::*;
+
+  longint unit_edges = 0;
+  longint judged_edges = 0;
+  logic [DELAY-1:0] history = '0;
+  bit reset_seen = 1'b1;
+  bit must_pass = 1'b0;
+  bit must_stop = 1'b0;
+  int stopped_on_work = 0;
+  int passed_without_work = 0;
+
+  initial unit_gates++;
+
+  always @(posedge unit_clk)
+    unit_edges++;
+
+  // Note any reset since the last parent edge, since the gate is open in reset and lets the next edge pass
+  always @(rst_n)
+    if (rst_n !== 1'b1)
+      reset_seen = 1'b1;
+
+  // Shift in the work that this edge ends, and decide what the unit clock must do. Scan shift opens every
+  // gate, so those edges are not judged either way.
+  always @(posedge clk) begin
+    bit exempt;
+    history = rst_n === 1'b1 ? DELAY'({history, work === 1'b1}) : '0;
+    exempt = reset_seen || rst_n !== 1'b1 || scan_en !== 1'b0;
+    must_pass = !exempt && history[DELAY-1];
+    must_stop = !exempt && !history[DELAY-1];
+    reset_seen = rst_n !== 1'b1;
+    if (must_pass)
+      unit_work_edges++;
+    if (must_stop)
+      unit_idle_edges++;
+  end
+
+  // Judge the edge once the unit clock has risen or stayed low
+  always @(negedge clk) begin
+    bit passed;
+    passed = unit_edges != judged_edges;
+    judged_edges = unit_edges;
+    if (must_pass && !passed) begin
+      faults++;
+      stopped_on_work++;
+      if (stopped_on_work <= REPORT_LIMIT)
+        $error("gate watch: %m stopped a unit clock edge that its work needed");
+    end
+    if (must_stop && passed) begin
+      faults++;
+      passed_without_work++;
+      if (passed_without_work <= REPORT_LIMIT)
+        $error("gate watch: %m passed a unit clock edge with no work in the cycle before");
+    end
+    must_pass = 1'b0;
+    must_stop = 1'b0;
   end
 
 endmodule

@@ -13,15 +13,60 @@ bind spd_clock_gate spd_gate_watch u_gate_watch (
 );
 
 bind spd_cmul spd_product_watch u_product_watch (
-  .clk  (clk),
-  .load (load),
-  .re   (re),
-  .im   (im)
+  .clk      (clk),
+  .load     (load),
+  .operands ({a_re_q, a_im_q, b_re_q, b_im_q}),
+  .re       (re),
+  .im       (im)
 );
 
-bind spd_fft spd_transform_watch u_transform_watch (
-  .clk  (clk),
-  .load (mul_load)
+// Transform, accumulate unit and coherence test, each on the engine clock and its own ports
+bind spd_lane spd_unit_watch u_fft_watch (
+  .clk      (engine_clk),
+  .rst_n    (rst_n),
+  .scan_en  (scan_en),
+  .work     (u_fft.busy | u_fft.start),
+  .unit_clk (u_fft.clk)
+);
+
+bind spd_lane spd_unit_watch u_accum_watch (
+  .clk      (engine_clk),
+  .rst_n    (rst_n),
+  .scan_en  (scan_en),
+  .work     (u_accum.busy | u_accum.product_ahead),
+  .unit_clk (u_accum.clk)
+);
+
+bind spd_lane spd_unit_watch u_test_watch (
+  .clk      (engine_clk),
+  .rst_n    (rst_n),
+  .scan_en  (scan_en),
+  .work     (u_coherence.busy | u_coherence.start),
+  .unit_clk (u_coherence.clk)
+);
+
+// Multiplier stages, one and two edges behind the load
+bind spd_cmul spd_unit_watch #(.DELAY(2)) u_stage1_watch (
+  .clk      (clk),
+  .rst_n    (rst_n),
+  .scan_en  (scan_en),
+  .work     (load),
+  .unit_clk (stage1_clk)
+);
+
+bind spd_cmul spd_unit_watch #(.DELAY(3)) u_stage2_watch (
+  .clk      (clk),
+  .rst_n    (rst_n),
+  .scan_en  (scan_en),
+  .work     (load),
+  .unit_clk (stage2_clk)
+);
+
+// Count the transform's loads on the engine clock, since its own gate stops between transforms and would
+// otherwise carry the last loads of one transform into the next
+bind spd_lane spd_transform_watch u_transform_watch (
+  .clk  (engine_clk),
+  .load (u_fft.mul_load)
 );
 
 bind RM_IHPSG13_1P_256x64_c2_bm_bist spd_memory_watch u_memory_watch (
