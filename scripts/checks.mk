@@ -5,7 +5,7 @@ FINAL_DIR  ?= $(BUILD)/final
 PYTHON_EXE ?= python3
 OPENROAD   ?= openroad
 
-.PHONY: power power-estimate power-selftest cell-count four-state four-state-selftest check-top-metal check-top-metal-selftest \
+.PHONY: power power-estimate power-selftest power-units-selftest cell-count four-state four-state-selftest check-top-metal check-top-metal-selftest \
         scan-shift scan-shift-selftest ir-drop
 
 # Idle, one-lane and clock-gating figures from the workload, idle and one-lane runs of the block's bench, on the
@@ -25,7 +25,7 @@ power-estimate:
 
 # The power check must refuse a build without a routed layout, and a layout that no extraction was made from
 POWER_BAD := $(CHECKS_DIR)/power_selftest
-power-selftest:
+power-selftest: power-units-selftest
 	@mkdir -p $(POWER_BAD)
 	@echo "power-selftest: build without a routed layout"
 	@if $(POWER_COMMAND) --out $(POWER_BAD)/no_def --routed-def $(POWER_BAD)/missing/$(TOP).def \
@@ -42,6 +42,44 @@ power-selftest:
 	    || { cat $(POWER_BAD)/no_spef.log; echo "power-selftest: failed for another reason"; exit 1; }
 	@grep "FAIL" $(POWER_BAD)/no_spef.log
 	@echo "power-selftest: refused as expected"
+
+# The split by unit must pass small instance tables whose standard cells sum to 4.70 mW at work and 0.42 mW idle,
+# and refuse them with an instance of no unit and with a row removed
+POWER_UNITS_BAD := $(CHECKS_DIR)/power_units_selftest
+POWER_SPLIT = scripts/power.py --lanes $(LANES) --simulator "$(SIM_RUN)" --period-ns $(SPD_CORE_PERIOD) --split-only
+power-units-selftest:
+	@rm -rf $(POWER_UNITS_BAD) && mkdir -p $(POWER_UNITS_BAD)/good $(POWER_UNITS_BAD)/no_unit $(POWER_UNITS_BAD)/row_removed
+	@printf 'POWER run=%s std_cell_mw=%s clock_mw=0 macro_mw=%s total_mw=%s\n' \
+	    workload 4.7000 0.7000 5.4000 idle 0.4200 0.0500 0.4700 > $(POWER_UNITS_BAD)/good/analysis.log
+	@printf '%s\t%s\t%s\t%s\t%s\t%s\n' instance cell internal_w switching_w leakage_w total_w \
+	    'g_lane\[0\].u_zoom.phase_q' sg13g2_sdfrbpq_1 1.0e-3 0.5e-3 0 1.5e-3 \
+	    clkbuf_leaf_0_clk sg13g2_buf_8 2.0e-3 1.0e-3 0 3.0e-3 \
+	    rebuffer12 sg13g2_buf_1 1.0e-4 1.0e-4 0 2.0e-4 \
+	    'g_lane[0].u_lane.u_frame_ping.u_macro' $(SRAM) 7.0e-4 0 0 7.0e-4 \
+	    spare_sequencer_0_antennanp_0 sg13g2_antennanp -2.0e-16 0 4.32e-12 4.3198e-12 \
+	    FILLER_0_0 sg13g2_fill_8 0 0 0 0 > $(POWER_UNITS_BAD)/good/workload.instances.tsv
+	@printf '%s\t%s\t%s\t%s\t%s\t%s\n' instance cell internal_w switching_w leakage_w total_w \
+	    'g_lane\[0\].u_zoom.phase_q' sg13g2_sdfrbpq_1 0.6e-4 0.4e-4 0 1.0e-4 \
+	    clkbuf_leaf_0_clk sg13g2_buf_8 2.0e-4 1.0e-4 0 3.0e-4 \
+	    rebuffer12 sg13g2_buf_1 1.0e-5 1.0e-5 0 2.0e-5 \
+	    'g_lane[0].u_lane.u_frame_ping.u_macro' $(SRAM) 5.0e-5 0 0 5.0e-5 \
+	    FILLER_0_0 sg13g2_fill_8 0 0 0 0 > $(POWER_UNITS_BAD)/good/idle.instances.tsv
+	@echo "power-units-selftest: the good tables"
+	@$(PYTHON) $(POWER_SPLIT) --out $(POWER_UNITS_BAD)/good > $(POWER_UNITS_BAD)/good.log 2>&1 \
+	    || { cat $(POWER_UNITS_BAD)/good.log; echo "power-units-selftest: the good tables were refused"; exit 1; }
+	@grep -E -q "^lane 0 zoom +1.500 +0.100 +2.13 +23.8$$" $(POWER_UNITS_BAD)/good.log \
+	    && grep -E -q "^standard cells +4.700 +0.420 +8.94 +100.0$$" $(POWER_UNITS_BAD)/good.log \
+	    || { cat $(POWER_UNITS_BAD)/good.log; echo "power-units-selftest: wrong split"; exit 1; }
+	@grep -E "^(lane 0 zoom|standard cells) " $(POWER_UNITS_BAD)/good.log
+	@cp $(POWER_UNITS_BAD)/good/* $(POWER_UNITS_BAD)/no_unit/
+	@printf 'u_filter._1_\tsg13g2_nand2_1\t1.0e-5\t0\t0\t1.0e-5\n' >> $(POWER_UNITS_BAD)/no_unit/idle.instances.tsv
+	$(call refused,power-units-selftest,$(POWER_UNITS_BAD),no_unit,\
+	    $(POWER_SPLIT) --out $(POWER_UNITS_BAD)/no_unit,no unit rule matches instance u_filter._1_)
+	@cp $(POWER_UNITS_BAD)/good/* $(POWER_UNITS_BAD)/row_removed/
+	@grep -v rebuffer12 $(POWER_UNITS_BAD)/good/idle.instances.tsv > $(POWER_UNITS_BAD)/row_removed/idle.instances.tsv
+	$(call refused,power-units-selftest,$(POWER_UNITS_BAD),row_removed,\
+	    $(POWER_SPLIT) --out $(POWER_UNITS_BAD)/row_removed,standard cells sum to 0.4000 mW)
+	@echo "power-units-selftest: refused as expected"
 
 # Placed standard cells of the routed block by kind and by unit
 cell-count:
@@ -135,6 +173,45 @@ clock-report:
 	done > $(CLOCK_DIR)/report.txt; \
 	echo "clock-report: wrote $(CLOCK_DIR)/report.txt"; \
 	test $$failed -eq 0 || { echo "clock-report: FAIL"; exit 1; }
+
+# Leaf cluster of the clock tree from the kit's Liberty and the platform's clock wire RC: the largest diameter
+# whose spread within a cluster stays within a quarter of cts_max_skew, and the smallest leaf cell that holds
+# the clock slew there. The sinks are read from the stitched netlist or, until it exists, the synthesized one.
+CLOCK_CLUSTER_LIBS    ?= $(PDK_REF)/sg13g2_stdcell/lib
+CLOCK_CLUSTER_NETLIST ?= $(firstword $(wildcard $(STAGE_SCAN_STITCH)/$(TOP).v $(SYNTH_NETLIST)))
+CLOCK_CLUSTER_OUT     ?= $(CHECKS_DIR)/clock_cluster.txt
+CLOCK_CLUSTER_ARGS    := --rc $(PLATFORM)/setRC.tcl --settings flow/backend_settings.tcl
+.PHONY: clock-cluster clock-cluster-selftest
+clock-cluster:
+	$(PYTHON) scripts/clock_cluster.py $(CLOCK_CLUSTER_ARGS) --lib-dir $(CLOCK_CLUSTER_LIBS) \
+	    $(addprefix --netlist ,$(CLOCK_CLUSTER_NETLIST)) --out $(CLOCK_CLUSTER_OUT)
+
+# The derivation must pass the kit's libraries, and refuse a typical library without the rise transition
+# table of sg13g2_buf_8 and one whose max_capacitance of sg13g2_buf_4 cannot be read
+CLOCK_CLUSTER_BAD := $(CHECKS_DIR)/clock_cluster_selftest
+CLOCK_CLUSTER_TYP := $(CLOCK_CLUSTER_LIBS)/sg13g2_stdcell_typ_1p20V_25C.lib
+clock-cluster-selftest:
+	@mkdir -p $(CLOCK_CLUSTER_BAD)
+	@echo "clock-cluster-selftest: the kit's libraries"
+	@$(PYTHON) scripts/clock_cluster.py $(CLOCK_CLUSTER_ARGS) --lib-dir $(CLOCK_CLUSTER_LIBS) \
+	    > $(CLOCK_CLUSTER_BAD)/good.log 2>&1 \
+	    || { cat $(CLOCK_CLUSTER_BAD)/good.log; echo "clock-cluster-selftest: the kit's libraries were refused"; exit 1; }
+	@grep "clock-cluster: PASS" $(CLOCK_CLUSTER_BAD)/good.log
+	@awk '/cell \(sg13g2_buf_8\)/ { cell = 1 } cell && /rise_transition/ { skip = 1 } \
+	    skip && /^ *} *$$/ { skip = 0; cell = 0; next } !skip' $(CLOCK_CLUSTER_TYP) > $(CLOCK_CLUSTER_BAD)/no_table.lib
+	@! cmp -s $(CLOCK_CLUSTER_TYP) $(CLOCK_CLUSTER_BAD)/no_table.lib \
+	    || { echo "clock-cluster-selftest: the table of sg13g2_buf_8 was not found"; exit 1; }
+	$(call refused,clock-cluster-selftest,$(CLOCK_CLUSTER_BAD),no_table,\
+	    scripts/clock_cluster.py $(CLOCK_CLUSTER_ARGS) --lib-dir $(CLOCK_CLUSTER_LIBS) \
+	    --typical $(CLOCK_CLUSTER_BAD)/no_table.lib,sg13g2_buf_8/X has no rise_transition table)
+	@awk '/cell \(sg13g2_buf_4\)/ { cell = 1 } cell && /max_capacitance/ { sub(/: [0-9.]+/, ": n/a"); cell = 0 } 1' \
+	    $(CLOCK_CLUSTER_TYP) > $(CLOCK_CLUSTER_BAD)/unparsable.lib
+	@! cmp -s $(CLOCK_CLUSTER_TYP) $(CLOCK_CLUSTER_BAD)/unparsable.lib \
+	    || { echo "clock-cluster-selftest: the load limit of sg13g2_buf_4 was not found"; exit 1; }
+	$(call refused,clock-cluster-selftest,$(CLOCK_CLUSTER_BAD),unparsable,\
+	    scripts/clock_cluster.py $(CLOCK_CLUSTER_ARGS) --lib-dir $(CLOCK_CLUSTER_LIBS) \
+	    --typical $(CLOCK_CLUSTER_BAD)/unparsable.lib,sg13g2_buf_4/X max_capacitance: unparsable value)
+	@echo "clock-cluster-selftest: refused as expected"
 
 # Power of the routed block by unit and by cell kind, from a sign-off run's table of instance power. The
 # clock tree rule is held to the clock nets of the layout that run read.

@@ -6,6 +6,7 @@ import concurrent.futures
 import filecmp
 import glob
 import json
+import math
 import os
 import re
 import shlex
@@ -14,10 +15,14 @@ import subprocess
 import sys
 from pathlib import Path
 
+import power_breakdown
+
 POWER_RUNS = ["workload", "idle", "one_lane"]
+UNIT_RUNS = ["workload", "idle"]
 LIMITS = {"idle_pct": 15.0, "one_lane_pct": 60.0, "gated_flops_pct": 85.0}
 SRAM = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 SCOPE_TOP = "power_tb_top"
+POWER_TCL = Path(__file__).resolve().with_name("power.tcl")
 HARNESS_BENCH = re.compile(r"^(\s*)\w+(\s+bench\s*\(\s*\)\s*;)", re.M)
 
 
@@ -120,6 +125,74 @@ def pick_parasitics(args, layout, routed):
     fail(f"no parasitics matching {args.spef_glob} were extracted from {layout}")
 
 
+def run_figures(text):
+    """Standard-cell and SRAM power of each run, in mW, from the POWER lines of the analysis."""
+    return {run: (float(cells), float(macro)) for run, cells, macro in re.findall(
+        r"^POWER run=(\w+) std_cell_mw=(\S+) clock_mw=\S+ macro_mw=(\S+) total_mw=\S+", text, re.M)}
+
+
+def read_instances(path):
+    """Instance, cell and total power in mW of each row of an instance table that power.tcl wrote.
+
+    Internal power can come out slightly below zero (antenna diodes), so only the sum of the three parts is
+    held to the total, not their sign.
+    """
+    rows = []
+    with open(path) as table:
+        if table.readline().split() != ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]:
+            raise power_breakdown.Refused(f"{path} does not begin with the heading of an instance table")
+        for number, line in enumerate(table, start=2):
+            fields = line.rstrip("\n").split("\t")
+            try:
+                internal, switching, leakage, total = (float(field) for field in fields[2:])
+            except ValueError:
+                raise power_breakdown.Refused(f"{path} line {number}: unparsed row {line.strip()!r}")
+            if not all(math.isfinite(value) for value in (internal, switching, leakage, total)) \
+                    or not math.isclose(internal + switching + leakage, total, rel_tol=1e-6, abs_tol=1e-15):
+                raise power_breakdown.Refused(f"{path} line {number}: unparsed row {line.strip()!r}")
+            rows.append((fields[0].replace("\\", ""), fields[1], total * 1e3))
+    if not rows:
+        raise power_breakdown.Refused(f"{path} holds no instance")
+    return rows
+
+
+def split_by_unit(out, lanes, figures):
+    """Workload and idle power by the units of power_breakdown.py, held to the analysis's own totals."""
+    power_breakdown.set_lanes(lanes)
+    split = {}
+    for run in UNIT_RUNS:
+        if run not in figures:
+            raise power_breakdown.Refused(f"the analysis gives no figures for the run {run}")
+        by_unit = {unit: 0.0 for unit in power_breakdown.UNITS}
+        for name, cell, total in read_instances(out / f"{run}.instances.tsv"):
+            by_unit[power_breakdown.unit_of(name, cell)] += total
+
+        # Hold the sums to the analysis's totals
+        cells_mw, macro_mw = figures[run]
+        cells_sum = sum(value for unit, value in by_unit.items() if unit != "SRAMs")
+        for part, found, expected in (("standard cells", cells_sum, cells_mw), ("SRAMs", by_unit["SRAMs"], macro_mw)):
+            if abs(found - expected) > power_breakdown.TOLERANCE_MW:
+                raise power_breakdown.Refused(f"{run}: the units' {part} sum to {found:.4f} mW, "
+                                              f"the analysis gives {expected:.4f} mW")
+        split[run] = by_unit
+
+    workload = figures["workload"][0]
+    idle = figures["idle"][0]
+    rows = []
+    for unit in power_breakdown.UNITS:
+        if unit == "SRAMs":
+            continue
+        rows.append([unit, f"{split['workload'][unit]:.3f}", f"{split['idle'][unit]:.3f}",
+                     f"{100 * split['idle'][unit] / workload:.2f}",
+                     f"{100 * split['idle'][unit] / idle:.1f}" if idle > 0 else "none"])
+    rows.append(["standard cells", f"{workload:.3f}", f"{idle:.3f}", f"{100 * idle / workload:.2f}",
+                 "100.0" if idle > 0 else "none"])
+    rows.append(["SRAMs, not in the above", f"{split['workload']['SRAMs']:.3f}", f"{split['idle']['SRAMs']:.3f}",
+                 "", ""])
+    headings = ["unit", "workload mW", "idle mW", "idle % of workload", "% of idle"]
+    return "\n".join(["Standard-cell power by unit", "", power_breakdown.rst_table(headings, rows), ""])
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", required=True)
@@ -141,11 +214,23 @@ def main():
     parser.add_argument("--file-list", default="rtl/files.f")
     parser.add_argument("--threads", type=int, default=3)
     parser.add_argument("--sim-timeout", type=int, default=1800)
+    parser.add_argument("--split-only", action="store_true",
+                        help="split the workload and idle power of the earlier run in --out by unit again, and stop")
     args = parser.parse_args()
 
     out = Path(args.out)
+    if args.split_only:
+        try:
+            table = split_by_unit(out, args.lanes, run_figures((out / "analysis.log").read_text(errors="replace")))
+        except (power_breakdown.Refused, OSError) as error:
+            fail(f"units: {error}")
+        (out / "power_units.rst").write_text(table)
+        print(table, end="", flush=True)
+        say(f"units add up to the totals of the analysis in {out}")
+        return
     out.mkdir(parents=True, exist_ok=True)
-    for stale in list(out.glob("*.vcd")) + [out / "power.txt"]:
+    stale_files = list(out.glob("*.vcd")) + list(out.glob("*.instances.tsv"))
+    for stale in stale_files + [out / "power.txt", out / "power_units.rst"]:
         stale.unlink(missing_ok=True)
     models = kit_models()
     bench_top, defines, bench, runs = bench_runs(args.design, args.lanes)
@@ -175,7 +260,7 @@ def main():
     # Write the netlist of that layout
     netlist = out / f"{args.top}_netlist.v"
     env = dict(os.environ, POWER_STEP="netlist", POWER_DEF=str(snapshot), POWER_NETLIST=str(netlist))
-    code = run_logged([args.openroad, "-exit", "-no_init", "scripts/power.tcl"], out / "netlist.log", 600, env)
+    code = run_logged([args.openroad, "-exit", "-no_init", str(POWER_TCL)], out / "netlist.log", 600, env)
     if code != 0 or not netlist.is_file():
         fail(f"the netlist was not written from {snapshot}, see {out / 'netlist.log'}")
 
@@ -226,9 +311,9 @@ def main():
     env = dict(os.environ, POWER_STEP="analysis", POWER_DEF=str(snapshot), POWER_SDC=args.sdc,
                SPD_CORE_PERIOD=f"{args.period_ns:g}",
                POWER_SPEF=str(parasitics) if spef else "", POWER_ROUTED="1" if routed else "0",
-               POWER_RUNS=" ".join(runs), POWER_VCD_DIR=str(out))
+               POWER_RUNS=" ".join(runs), POWER_UNIT_RUNS=" ".join(UNIT_RUNS), POWER_VCD_DIR=str(out))
     log = out / "analysis.log"
-    code = run_logged([args.openroad, "-exit", "-no_init", "scripts/power.tcl"], log, 3600, env)
+    code = run_logged([args.openroad, "-exit", "-no_init", str(POWER_TCL)], log, 3600, env)
     text = log.read_text(errors="replace")
     if code != 0:
         fail(f"power analysis failed (exit {code}), see {log}")
@@ -252,6 +337,14 @@ def main():
         fail(f"no flops found, see {log}")
     if power["workload"] <= 0:
         fail("the workload gives no standard-cell power")
+
+    # Split the workload and idle power by unit
+    try:
+        units = split_by_unit(out, args.lanes, run_figures(text))
+        units_error = None
+    except (power_breakdown.Refused, OSError) as error:
+        units, units_error = None, str(error)
+        say(f"FAIL units: {units_error}")
 
     # Judge the figures
     # With one lane the full load is one lane, so the one-lane share has no bar and is only reported.
@@ -285,9 +378,15 @@ def main():
     if unfit:
         misses += 1
         lines.append(f"parasitics FAIL ({len(unfit)} or more names not found, first: {unfit[0]})")
+    if units_error:
+        misses += 1
+        lines.append(f"units FAIL ({units_error})")
     (out / "power.txt").write_text("\n".join(lines) + "\n")
     for line in lines:
         print(line, flush=True)
+    if units:
+        (out / "power_units.rst").write_text(units)
+        print(units, end="", flush=True)
     if misses:
         fail(f"{misses} results miss, see {out / 'power.txt'}")
     if not routed:

@@ -52,6 +52,19 @@ foreach run $::env(POWER_RUNS) {
     set cells [expr {$total - $macro - $pad}]
     puts [format "POWER run=%s std_cell_mw=%.4f clock_mw=%.4f macro_mw=%.4f total_mw=%.4f" \
               $run [expr {$cells * 1e3}] [expr {$clock * 1e3}] [expr {$macro * 1e3}] [expr {$total * 1e3}]]
+
+    # Write the power of every instance, for the split by unit
+    if {[lsearch -exact $::env(POWER_UNIT_RUNS) $run] < 0} {
+        continue
+    }
+    set table [open [file join $::env(POWER_VCD_DIR) $run.instances.tsv] w]
+    puts $table "instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w"
+    foreach inst [get_cells *] {
+        puts $table [join [list [get_full_name $inst] [[$inst cell] name] \
+                               {*}[sta::instance_power $inst [sta::cmd_scene]]] "\t"]
+    }
+    close $table
+    puts "power: instance power of $run written"
 }
 
 # Trace each flop's clock back to a port: gated when every path passes through a clock gate.
