@@ -17,6 +17,7 @@ steps=(
     "gate-watch-replay:make gate-watch-replay"
     "gate-watch-replay-selftest:make gate-watch-replay-selftest"
     "gate-watch-unit-selftest:make gate-watch-unit-selftest"
+    "gate-watch-product-selftest:make gate-watch-product-selftest"
     "flow:make place"
     "equivalence:make equivalence"
     "early:make signoff-early"

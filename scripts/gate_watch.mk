@@ -16,9 +16,8 @@ GATE_WATCH_REPLAY   = $(PYTHON) scripts/mutant_replay.py --simulator "$(SIM_RUN)
 # file, the sequencer, the record arbiter and the BIST unit
 GATE_WATCH_IDLE_GATES ?= $(if $(filter 1,$(LANES)),6,0)
 
-# Each lane gates its transform, accumulate unit and coherence test below the engine gate, and its
-# multiplier's two product stages
-GATE_WATCH_UNIT_GATES ?= $(if $(filter 1,$(LANES)),5,10)
+# Each lane gates its transform, accumulate unit and coherence test below the engine gate
+GATE_WATCH_UNIT_GATES ?= $(if $(filter 1,$(LANES)),3,6)
 
 # Power-only survivors of the default, --seed 2 and --seed 3 draws, judged in the idle run unless a patch
 # names its own runs, and the multiplier's operand load, judged in the workload. The gates below the engine
@@ -38,8 +37,6 @@ GATE_WATCH_CASES ?= $(addprefix $(MUTANT_CASES)/, \
     fft_gate_pin_stuck_high.patch \
     accum_gate_pin_stuck_high.patch \
     test_gate_pin_stuck_high.patch \
-    multiplier_stage1_gate_stuck_high.patch \
-    multiplier_stage2_gate_stuck_high.patch \
     fft_gate_busy_dropped.patch \
     fft_gate_start_dropped.patch \
     accum_gate_busy_dropped.patch \
@@ -50,7 +47,7 @@ GATE_WATCH_CASES ?= $(addprefix $(MUTANT_CASES)/, \
 GATE_WATCH_BUSY_CASES ?= $(MUTANT_CASES)/multiplier_load_stuck_high.patch
 
 .PHONY: gate-watch gate-watch-netlist gate-watch-netlist-selftest gate-watch-replay gate-watch-replay-selftest \
-        gate-watch-idle-selftest gate-watch-unit-selftest
+        gate-watch-idle-selftest gate-watch-unit-selftest gate-watch-product-selftest
 
 # Every bench run on the RTL: no gate clocked in a quiet window, none closed in reset
 gate-watch:
@@ -85,7 +82,7 @@ GATE_WATCH_NETLIST_BAD := $(GATE_WATCH_DIR)/netlist_selftest
 gate-watch-netlist-selftest:
 	@echo "gate-watch-netlist-selftest: $(GATE_WATCH_NETLIST) with lane 0's zoom gate tied open"
 	@mkdir -p $(GATE_WATCH_NETLIST_BAD)
-	@sed '/g_lane\[0\]\.u_zoom\.u_zoom_gate\.u_cell /s/\.GATE([^)]*)/.GATE(1'"'"'b1)/' $(GATE_WATCH_NETLIST) \
+	@sed '/g_lane\[0\]\.u_zoom\.u_zoom_gate\.u_cell /,/;/s/\.GATE([^)]*)/.GATE(1'"'"'b1)/' $(GATE_WATCH_NETLIST) \
 	    > $(GATE_WATCH_NETLIST_BAD)/$(TOP)_gate_open.v
 	@! cmp -s $(GATE_WATCH_NETLIST) $(GATE_WATCH_NETLIST_BAD)/$(TOP)_gate_open.v \
 	    || { echo "gate-watch-netlist-selftest: the gate cell was not found"; exit 1; }
@@ -139,3 +136,25 @@ gate-watch-unit-selftest:
 	    || { cat $(GATE_WATCH_UNIT_BAD)/selftest.log; echo "gate-watch-unit-selftest: failed for another reason"; exit 1; }
 	@grep "FAIL" $(GATE_WATCH_UNIT_BAD)/selftest.log
 	@echo "gate-watch-unit-selftest: refused as expected"
+
+# The watch must refuse the transform's product register loaded in every slot, with the RTL's assertions
+# left out. No gate changes, so only the product rule can see it.
+GATE_WATCH_PRODUCT_BAD := $(GATE_WATCH_DIR)/product_selftest
+gate-watch-product-selftest: GATE_WATCH_SIM = $(SIM_RUN) --no-assert
+gate-watch-product-selftest:
+	@echo "gate-watch-product-selftest: the transform's product_im loaded in every slot, RTL assertions left out"
+	@mkdir -p $(GATE_WATCH_PRODUCT_BAD)
+	@patch --batch --silent -o $(GATE_WATCH_PRODUCT_BAD)/spd_fft.sv rtl/spd_fft.sv \
+	    $(MUTANT_CASES)/watch/transform_product_load_stuck_high.patch \
+	    || { echo "gate-watch-product-selftest: the patch does not apply"; exit 1; }
+	@sed 's|^rtl/spd_fft\.sv$$|$(GATE_WATCH_PRODUCT_BAD)/spd_fft.sv|' $(FILE_LIST) > $(GATE_WATCH_PRODUCT_BAD)/files.f
+	@! cmp -s $(FILE_LIST) $(GATE_WATCH_PRODUCT_BAD)/files.f \
+	    || { echo "gate-watch-product-selftest: rtl/spd_fft.sv was not found in $(FILE_LIST)"; exit 1; }
+	@if $(GATE_WATCH_COMMAND) --out $(GATE_WATCH_PRODUCT_BAD)/run --file-list $(GATE_WATCH_PRODUCT_BAD)/files.f \
+	    --runs +test=one_lane > $(GATE_WATCH_PRODUCT_BAD)/selftest.log 2>&1; then \
+	    cat $(GATE_WATCH_PRODUCT_BAD)/selftest.log; echo "gate-watch-product-selftest: the watch passed a bad input"; exit 1; fi
+	@grep -q "+test=one_lane: FAIL .*u_transform_watch product register changed outside slots 2 and 3" \
+	    $(GATE_WATCH_PRODUCT_BAD)/selftest.log \
+	    || { cat $(GATE_WATCH_PRODUCT_BAD)/selftest.log; echo "gate-watch-product-selftest: failed for another reason"; exit 1; }
+	@grep "FAIL" $(GATE_WATCH_PRODUCT_BAD)/selftest.log
+	@echo "gate-watch-product-selftest: refused as expected"

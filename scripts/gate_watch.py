@@ -123,7 +123,9 @@ def main():
                        f"{figures['sweep-wait edges allowed']} sweep-wait edges allowed, "
                        f"{figures['product changes checked']} products and {figures['operand changes checked']} "
                        f"operand changes of {figures['multipliers']} multipliers, "
-                       f"{figures['transform loads checked']} loads of {figures['transforms']} transforms, "
+                       f"{figures['transform loads checked']} loads and "
+                       f"{figures['transform product changes checked']} product changes of "
+                       f"{figures['transforms']} transforms, "
                        f"{figures['accesses checked']} accesses and {figures['memory test accesses checked']} "
                        f"test accesses of {figures['memories']} memories, "
                        f"{figures['unit work edges checked']} work and {figures['unit idle edges checked']} "
@@ -166,7 +168,8 @@ def main():
     if args.netlist:
         say("the multiplier, transform and unit rules have no module to bind to on a netlist, and did not run")
     say(f"PASS all {len(runs)} runs: no gate clocked in a quiet window, closed in reset or unknown after it, "
-        f"no product or operand change without its load, no crowded transform load, no SRAM write read through, "
+        f"no product or operand change without its load, no crowded transform load, no transform product "
+        f"register change outside its slots, no SRAM write read through, "
         f"no frame word read twice, no memory test access without its request and no unit clock out of step "
         f"with its work")
     return 0

@@ -23,6 +23,7 @@ package spd_gate_watch_pkg;
   longint operand_changes = 0;
   int transforms = 0;
   longint transform_loads = 0;
+  longint transform_product_changes = 0;
   int memories = 0;
   longint accesses = 0;
   longint test_accesses = 0;
@@ -117,6 +118,7 @@ module spd_gate_quiet #(
     $write("%0d multipliers, %0d product changes checked, ", multipliers, product_changes);
     $write("%0d operand changes checked, ", operand_changes);
     $write("%0d transforms, %0d transform loads checked, ", transforms, transform_loads);
+    $write("%0d transform product changes checked, ", transform_product_changes);
     $write("%0d memories, %0d accesses checked, ", memories, accesses);
     $write("%0d memory test accesses checked, ", test_accesses);
     $write("%0d unit gates, %0d unit work edges checked, ", unit_gates, unit_work_edges);
@@ -221,8 +223,7 @@ module spd_gate_watch #(
 endmodule
 
 // Operand side of the watch, bound to each lane multiplier: a product changes only three edges after a load,
-// and the held operands change only on a load. The product stages take the operands one edge after the load,
-// so operands that follow the inputs between loads give the right product and are seen only here.
+// and the held operands change only on a load
 module spd_product_watch #(
   parameter int REPORT_LIMIT = 3
 ) (
@@ -273,17 +274,23 @@ endmodule
 
 // Engine side of the watch, bound to each transform. The transform runs in four-cycle periods and loads the
 // multiplier in two slots of each, in the butterfly and in the cross-product pass, so no more than two
-// loads fall in any four engine cycles.
+// loads fall in any four engine cycles. Its product register takes the multiplier's output only in slots 2
+// and 3, the second half of each period.
 module spd_transform_watch #(
   parameter int REPORT_LIMIT = 3
 ) (
-  input logic clk,
-  input logic load
+  input logic        clk,
+  input logic        load,
+  input logic        product_load,
+  input logic [39:0] product
 );
   import spd_gate_watch_pkg::*;
 
   logic [2:0] loads = '0;
+  logic [39:0] last_product;
+  logic product_loaded = 1'b0;
   int crowded = 0;
+  int unloaded = 0;
 
   initial transforms++;
 
@@ -299,6 +306,21 @@ module spd_transform_watch #(
       end
     end
     loads = {loads[1:0], !core_in_reset && load === 1'b1};
+  end
+
+  // Compare the product register that the last edge left with the one before
+  always @(posedge clk) begin
+    if (!core_in_reset && product !== last_product && !$isunknown(last_product)) begin
+      transform_product_changes++;
+      if (!product_loaded) begin
+        faults++;
+        unloaded++;
+        if (unloaded <= REPORT_LIMIT)
+          $error("gate watch: %m product register changed outside slots 2 and 3");
+      end
+    end
+    last_product = product;
+    product_loaded = product_load === 1'b1;
   end
 
 endmodule
@@ -369,7 +391,7 @@ endmodule
 // gates, since the engine clock runs for some other unit's work whenever one of them could be held open.
 // Each is judged at every edge of its parent clock against its own unit's work instead: the unit clock must
 // pass the edge after work and stop at every other. DELAY is the number of parent edges from the work to the
-// edge that it opens, so a multiplier stage behind a registered load is judged against that load.
+// edge that it opens.
 module spd_unit_watch #(
   parameter int DELAY = 1,
   parameter int REPORT_LIMIT = 3

@@ -45,28 +45,13 @@ bind spd_lane spd_unit_watch u_test_watch (
   .unit_clk (u_coherence.clk)
 );
 
-// Multiplier stages, one and two edges behind the load
-bind spd_cmul spd_unit_watch #(.DELAY(2)) u_stage1_watch (
-  .clk      (clk),
-  .rst_n    (rst_n),
-  .scan_en  (scan_en),
-  .work     (load),
-  .unit_clk (stage1_clk)
-);
-
-bind spd_cmul spd_unit_watch #(.DELAY(3)) u_stage2_watch (
-  .clk      (clk),
-  .rst_n    (rst_n),
-  .scan_en  (scan_en),
-  .work     (load),
-  .unit_clk (stage2_clk)
-);
-
 // Count the transform's loads on the engine clock, since its own gate stops between transforms and would
 // otherwise carry the last loads of one transform into the next
 bind spd_lane spd_transform_watch u_transform_watch (
-  .clk  (engine_clk),
-  .load (u_fft.mul_load)
+  .clk          (engine_clk),
+  .load         (u_fft.mul_load),
+  .product_load (u_fft.slot_q[1]),
+  .product      ({u_fft.product_re, u_fft.product_im})
 );
 
 bind RM_IHPSG13_1P_256x64_c2_bm_bist spd_memory_watch u_memory_watch (
