@@ -18,7 +18,10 @@ set rcx_rules $platform_dir/IHP_rcx_patterns.rules
 set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer sg13g2_buf_16
 set cts_cluster_size 8
-set cts_cluster_diameter 100
+# Diameter and leaf cell from make clock-cluster: the smallest leaf that keeps the far sink's slew 15% inside
+# its limit, at the widest cluster where it still does and whose spread stays within a quarter of the skew bound
+set cts_cluster_diameter 160
+set cts_leaf_buffer sg13g2_buf_4
 set cts_max_skew 0.15
 set cts_mend_buffer sg13g2_buf_4
 # Each clock gate stands at the centre of its registers in both blocks (the one-lane block's record gave

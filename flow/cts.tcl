@@ -91,6 +91,7 @@ if {[info exists clock_gates_at_loads] && $clock_gates_at_loads} {
 estimate_parasitics -placement
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
     -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
+    -sink_clustering_buffer $cts_leaf_buffer \
     -max_skew $cts_max_skew
 
 # Clock the SRAMs early

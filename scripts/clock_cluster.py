@@ -269,6 +269,8 @@ def main():
     parser.add_argument("--skew-share", type=float, default=0.25)
     # The leaf's input slew defaults to the sign-off limit, as the output tables hardly move with it
     parser.add_argument("--input-slew", type=float, default=SIGNOFF_CLOCK_SLEW_NS)
+    parser.add_argument("--min-diameter", type=int, default=100,
+                        help="smallest diameter taken, in um: release 1.4's, so that no cluster gets narrower")
     parser.add_argument("--slow-slew-limit", type=float,
                         help="slew limit in ns at the slow corner, in place of the sinks' Liberty limit")
     parser.add_argument("--out", type=Path)
@@ -383,34 +385,40 @@ def main():
             notes.append("over the skew share")
         say(line + ("  " + ", ".join(notes) if notes else ""))
 
-    # Pick the smallest leaf that passes at the chosen diameter
-    # Where none passes, the diameter steps down until one does.
+    # Pick the smallest leaf cell that passes at some diameter from the floor up to the skew-limited one, and
+    # take the largest such diameter for it. A larger leaf fills its clusters more but switches more of its
+    # own capacitance at every edge: buf_8 leaves at 220 um cost 0.46 mW more tree power than the builder's
+    # own mix at 100 um on the one-lane block, with 22% fewer buffers.
     say()
     say(f"largest diameter within {budget * 1e3:.1f} ps: {exact:.0f} um, taken as {chosen_diameter} um")
-    diameter = chosen_diameter
-    while diameter >= 10:
-        wire, load, spread, cells_at = row(diameter)
-        passing = [cell for cell, (slews, passes) in cells_at.items() if passes]
-        if passing:
-            leaf = passing[0]
-            slews = cells_at[leaf][0]
-            per_sink = (load + buffers[leaf]["input"]) / sinks
-            if diameter != chosen_diameter:
-                say(f"no leaf cell passes at {chosen_diameter} um, so the diameter steps down to {diameter} um")
-            say(f"leaf {leaf} at {diameter} um: far-sink slew {slews['typical'] * 1e3:.0f} ps typical, "
-                f"{slews['slow'] * 1e3:.0f} ps slow, load {load * 1e3:.1f} fF, spread {spread * 1e3:.1f} ps, "
-                f"{per_sink * 1e3:.1f} fF switched per sink")
-            say(f"clock-cluster: PASS cts_cluster_diameter {diameter}, sink_clustering_buffer {leaf}")
+    leaf = None
+    for cell in buffers:
+        diameter = chosen_diameter
+        while diameter >= args.min_diameter:
+            wire, load, spread, cells_at = row(diameter)
+            if cells_at[cell][1]:
+                leaf = cell
+                break
+            diameter -= 10
+        if leaf:
             break
-        diameter -= 10
+    if leaf:
+        slews = cells_at[leaf][0]
+        per_sink = (load + buffers[leaf]["input"]) / sinks
+        say(f"smallest leaf cell that passes from {args.min_diameter} um up: {leaf}, up to {diameter} um")
+        say(f"leaf {leaf} at {diameter} um: far-sink slew {slews['typical'] * 1e3:.0f} ps typical, "
+            f"{slews['slow'] * 1e3:.0f} ps slow, load {load * 1e3:.1f} fF, spread {spread * 1e3:.1f} ps, "
+            f"{per_sink * 1e3:.1f} fF switched per sink")
+        say(f"clock-cluster: PASS cts_cluster_diameter {diameter}, sink_clustering_buffer {leaf}")
     else:
-        say("clock-cluster: FAIL no leaf cell meets the slew and load limits at any diameter")
+        say(f"clock-cluster: FAIL no leaf cell meets the slew and load limits from {args.min_diameter} um "
+            f"to {chosen_diameter} um")
 
     if args.out:
         args.out.parent.mkdir(parents=True, exist_ok=True)
         args.out.write_text("\n".join(lines) + "\n")
         print(f"clock-cluster: wrote {args.out}")
-    if diameter < 10:
+    if not leaf:
         sys.exit(1)
 
 
