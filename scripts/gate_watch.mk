@@ -122,7 +122,7 @@ gate-watch-unit-selftest: GATE_WATCH_SIM = $(SIM_RUN) --no-assert
 gate-watch-unit-selftest:
 	@echo "gate-watch-unit-selftest: the transform's gate enable stuck at 1, RTL assertions left out"
 	@mkdir -p $(GATE_WATCH_UNIT_BAD)
-	@patch --batch --silent -o $(GATE_WATCH_UNIT_BAD)/spd_lane.sv rtl/spd_lane.sv \
+	@patch --batch --silent -o $$(realpath $(GATE_WATCH_UNIT_BAD))/spd_lane.sv rtl/spd_lane.sv \
 	    $(MUTANT_CASES)/fft_gate_pin_stuck_high.patch \
 	    || { echo "gate-watch-unit-selftest: the patch does not apply"; exit 1; }
 	@sed 's|^rtl/spd_lane\.sv$$|$(GATE_WATCH_UNIT_BAD)/spd_lane.sv|' $(FILE_LIST) > $(GATE_WATCH_UNIT_BAD)/files.f
@@ -144,7 +144,7 @@ gate-watch-product-selftest: GATE_WATCH_SIM = $(SIM_RUN) --no-assert
 gate-watch-product-selftest:
 	@echo "gate-watch-product-selftest: the transform's product_im loaded in every slot, RTL assertions left out"
 	@mkdir -p $(GATE_WATCH_PRODUCT_BAD)
-	@patch --batch --silent -o $(GATE_WATCH_PRODUCT_BAD)/spd_fft.sv rtl/spd_fft.sv \
+	@patch --batch --silent -o $$(realpath $(GATE_WATCH_PRODUCT_BAD))/spd_fft.sv rtl/spd_fft.sv \
 	    $(MUTANT_CASES)/watch/transform_product_load_stuck_high.patch \
 	    || { echo "gate-watch-product-selftest: the patch does not apply"; exit 1; }
 	@sed 's|^rtl/spd_fft\.sv$$|$(GATE_WATCH_PRODUCT_BAD)/spd_fft.sv|' $(FILE_LIST) > $(GATE_WATCH_PRODUCT_BAD)/files.f
