@@ -558,6 +558,95 @@ runs/.
      - Record 17: setup slack after the tree rose from +0.651 to +0.935 ns on the same placement
    * - L-8
      - Dropping ``record_ready`` from the one-lane record arbiter's gate enable passes every bench run.
-     - None. It may change nothing at the ports: the arbiter's flops load only with a record offered or
-       held. Not proved.
-     - Open
+     - None, because the term is needed. An abort that reaches the lane in the first cycle of a hand-over,
+       with nothing held, clears ``record_valid`` as ``record_ready`` rises. Without the term the gate then
+       stays closed, and ``record_ready`` and a slot gate's enable stay high until the next record, which is
+       taken a cycle early. No bench run aborts in that cycle.
+     - ``make records-proof``: the arbiter's ports differ from reset (``record_ready``, two cycles after a one-cycle offer).
+       ``make BLOCK=spd_one_lane records-abort``: the next sweep's records leave a cycle early, and the
+       record hand-over watch fails the copy without the term.
+
+Lane engine gating findings
+---------------------------
+
+The plan for release 1.5 (the lane engine's units gated on their own work, and the clock tree behind the
+gates) was reviewed by reading before the work, against the requirements, release 1.4's RTL, its clock tree
+settings and records 14, 17 and 18 (G-1 to G-3). The other findings came from the work's own runs (E),
+record 19 in runs/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 30 30
+
+   * - ID
+     - Finding
+     - Fix
+     - Shown by
+   * - G-1
+     - The plan put the lane's frame-word capture registers and the frame buffers' address and write
+       registers behind the gate of the unit that loads them, but none of them has one loader. The capture
+       registers take every BIST read, the address register also loads on the zoom unit's writes, and the
+       accumulator banks' addresses are shared by the accumulate unit and the coherence test.
+     - The item was dropped. The capture gates and the lane's address, write and ``zoom_word`` registers
+       stay on the lane clock.
+     - The locked bench's ``mbist``, ``workload``, sweep and ``decim`` runs, and sign-off ``bench`` and
+       ``gatesim`` on both blocks
+   * - G-2
+     - The plan derived sinks per leaf buffer from drive, slew and skew, but the library's fanout limit of
+       8, which sign-off holds on clock nets, already sets the cluster size.
+     - The cluster size stays 8. Only the diameter and the leaf cell are derived (``make clock-cluster``,
+       design specification, Clock tree clusters).
+     - Sign-off ``electrical`` and ``clocks``; buffers per sink, tree power, skew and insertion delay before
+       and after in record 19
+   * - G-3
+     - Enabling the multiplier's product stages by its load would break the butterfly's slot timing, and a
+       gate enabled from ``mul_load`` would put the coherence test's ``valid[3]`` on a gate's early clock.
+     - The operand registers stay as they are. The product stages were tried behind gates enabled by the
+       load registered once and twice, and then taken out again (E-3).
+     - Record 19, trials A and D
+   * - E-1
+     - The gate watch counted the transform's multiplier loads on the transform's own clock, which now
+       stops between transforms, so the last loads of one transform crowded the first of the next (six
+       faults in the ``workload`` run on correct RTL).
+     - The watch counts them on the engine clock.
+     - ``make gate-watch`` on both blocks
+   * - E-2
+     - With the product stages behind their own gates, a multiplier operand loaded in every cycle no longer
+       changed the product outside the load's slots, so ``product_follows_load`` missed it.
+     - A third assertion, ``operands_follow_load``, and a watch rule on the held operands.
+     - ``make mutant-replay`` and ``make gate-watch-replay`` (``multiplier_load_stuck_high.patch``)
+   * - E-3
+     - The stage gates made a fourth gate level below the lane gate. The tree builder balances every sink
+       against the deepest branch, so the free-running sinks were delayed with more buffers on the ungated
+       tree, and idle power rose above release 1.4's. The stage-to-stage path of the multiplier also ran
+       between two gated subtrees, 0.225 ns apart at one lane.
+     - The stage gates were taken out. The saving of the unit gates alone meets every power goal.
+     - Record 19: idle power at one lane 2.042 mW with the stage gates and 1.775 mW without, on the same
+       tree settings
+   * - E-4
+     - The first derivation took the widest cluster within the skew share (220 um) and the smallest leaf
+       that held the slew there (``sg13g2_buf_8``). It filled the clusters but raised the tree's power by
+       0.55 mW at one lane and 1.5 mW at two lanes.
+     - The derivation takes the smallest leaf that holds the slew first, at the widest cluster where it
+       still does: ``sg13g2_buf_4`` at 160 um.
+     - ``make clock-cluster``; record 19, trials B and C
+   * - E-5
+     - The netlist watch's self-test could not find the gate cell in a synthesized netlist, which writes a
+       cell's pins on separate lines.
+     - The self-test edits the cell's whole instance.
+     - ``make gate-watch-netlist-selftest`` on both blocks' synthesized netlists
+   * - E-6
+     - The seed-3 draw on ``spd`` left one power-only survivor with no replay patch: the transform's
+       ``product_im`` loaded in every slot, which nothing reads in the butterfly passes.
+     - A watch rule that the product register changes only at an edge that ends slot 2 or 3, with a patch
+       and ``make gate-watch-product-selftest``.
+     - ``make gate-watch-replay`` on both blocks
+   * - E-7
+     - Every trial raised the two-lane block's idle power a little above release 1.4's 3.814 mW; the best,
+       trial D, reaches 3.870 mW at 6.66 ns. The ungated part of its tree takes 2.053 mW against 2.002 mW,
+       with ``sg13g2_buf_4`` leaves on the sparse clusters of free-running sinks. The trials' idle figures
+       spread over 0.5 mW with the tree alone.
+     - Open. The idle share stays within the specification (10.9% at 6.66 ns). The shared units' idle gates,
+       which the one-lane block has and the two-lane block switches off, would remove about 0.9 mW of idle
+       flops; they were left off at two lanes, as in release 1.4, for lack of time to verify them there.
+     - Record 19, trials A to F; record 20

@@ -511,6 +511,8 @@ The zoom unit's group gates are the exception described below.
      - ``step_start``, on the free-running clock
    * - engine gate
      - the engine transforms, multiplies, accumulates or tests
+   * - transform, accumulate unit and coherence test gates (below the engine gate)
+     - the unit is busy or starts (table below)
    * - SRAM gate (one per SRAM)
      - an access to that SRAM is issued
    * - capture register gate (one per SRAM)
@@ -579,10 +581,167 @@ they sit behind a gate of their own on the free-running clock, opened by ``step_
 is combinational from registers of the unit and reaches its gate within the cycle, and the sign-off timing
 checks it against the early clock at the gate.
 
+The engine gate is the master of three unit gates. The transform runs for about 4,650 cycles of a frame
+pair, the accumulate unit for about 516 of them and the coherence test for one pass at the end of an
+average, so each unit is clocked only for its own work. Each enable is the unit's busy term or its start
+term, which for these units is also the clear. An abort clears a unit's state only while it is busy, when
+its gate is open. The coherence test's busy term includes ``record_valid``, so its gate stays open while
+the record buffer holds a record back.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Registers
+     - Enable
+   * - ``u_fft_gate``
+     - the transform (``u_fft``)
+     - ``fft_busy | engine_start_q``
+   * - ``u_accum_gate``
+     - the accumulate unit (``u_accum``)
+     - ``accum_busy | product_ahead``
+   * - ``u_test_gate``
+     - the coherence test (``u_coherence``)
+     - ``test_busy | test_start_q``
+
+The lane's other registers stay on the lane clock. The frame-word capture registers have their own capture
+gates and take every BIST read, the frame buffers' address and write registers are also loaded by the zoom
+unit's writes, the accumulator banks' addresses are shared by the accumulate unit and the coherence test,
+and ``zoom_word`` loads on an accepted sample. The multiplier stays on the engine clock. Its operand
+registers load only on a load. Its two product stages were tried behind gates of their own, enabled by the
+load registered once and twice, but a fourth level of gates below the lane gate made the tree delay every
+free-running sink to match it, and idle power rose above release 1.4's (design review E-3).
+
 In ``mbist`` mode the registered ``mbist_en`` opens the lane, SRAM and capture gates, so the BIST works
 with no sweep programmed. Multiplier operands come from registers that hold while their gate is off.
 With no valid input, only the synchronizers, the sequencer's wait state and the clock tree up to the
 gates toggle.
+
+Clock tree clusters
+~~~~~~~~~~~~~~~~~~~
+
+The tree builder groups the registers behind each clock gate into clusters and drives every cluster from
+one leaf buffer. A cluster holds at most eight sinks, the library's fanout limit, which sign-off also
+applies to clock nets. The cluster diameter and the leaf cell are derived from the Liberty tables, the
+skew budget and the clock slew limit, and ``make clock-cluster`` repeats the derivation
+(``scripts/clock_cluster.py``).
+
+A cluster is taken as a square of side D with the leaf buffer at its centre. Its net is 1.4 times the
+half-perimeter long (2.8 D), the usual Steiner factor for a net of nine pins. The nearest sink sits at
+the buffer and the farthest one lies D away along the wire. The eight sinks and all of the net's wire are
+hung evenly along the path to the farthest sink. This overstates that sink's Elmore delay, because the
+branches to the nearer sinks leave the path early. The spread of clock arrival within the cluster is
+then r D (c 2.8 D + 8 C\ :sub:`pin`) / 2. The slew at the farthest sink is the leaf's table slew at the
+cluster's load, combined by root sum of squares with ln 4 times that delay (the library measures slew
+from 20% to 80%). The inputs are listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Value
+     - Source
+   * - clock wire
+     - 2.486 ohm/um, 0.1448 fF/um
+     - ``set_wire_rc -clock`` in the platform's ``setRC.tcl``
+   * - sink clock pin
+     - 5.04 fF
+     - ``sg13g2_slgcp_1`` CLK; the scan flop ``sg13g2_sdfrbpq_1`` has 2.98 fF
+   * - leaf input slew
+     - 150 ps
+     - the sign-off limit; the output tables hardly depend on it
+   * - candidate leaves
+     - ``sg13g2_buf_2``, ``_4``, ``_8``, ``_16``
+     - ``cts_buffers``
+
+Every sink is counted at the clock gate's pin, because a master gate can drive up to 15 gates (the zoom
+unit) and they can fill a cluster of their own.
+
+Three limits apply:
+
+- The spread within a cluster must stay within a quarter of ``cts_max_skew``, 37.5 ps. The builder
+  balances the latency from leaf to leaf but cannot balance the sinks of one leaf, so this spread remains
+  after balancing. The other three quarters are left for the balance error between clusters of unequal
+  load and wire, for the branches behind the clock gates and for the change that routing makes to the
+  estimated wires.
+- The slew at the farthest sink must stay 15% below its limit, the margin that timing repair keeps. The
+  limit is 150 ps at the typical corner (sign-off's clock-pin limit) and the pin's Liberty limit of
+  2.507 ns at the slow corner.
+- The cluster's load must stay 10% below the leaf's ``max_capacitance``.
+
+The table gives the slew at the farthest sink in ps, at the typical and the slow corner. A star marks a
+leaf that meets all three limits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - D (um)
+     - Load (fF)
+     - Spread (ps)
+     - ``buf_2``
+     - ``buf_4``
+     - ``buf_8``
+     - ``buf_16``
+   * - 100
+     - 80.9
+     - 10.1
+     - 174 / 267
+     - 98 / 149 \*
+     - 59 / 87 \*
+     - 42 / 59 \*
+   * - 150
+     - 101.2
+     - 18.9
+     - 216 / 331
+     - 119 / 180 \*
+     - 72 / 104 \*
+     - 51 / 70 \*
+   * - 200
+     - 121.4
+     - 30.2
+     - 259 / 396
+     - 142 / 213
+     - 87 / 122 \*
+     - 64 / 83 \*
+   * - 220
+     - 129.5
+     - 35.4
+     - 276 / 422
+     - 152 / 227
+     - 93 / 130 \*
+     - 71 / 89 \*
+   * - 250
+     - 141.7
+     - 44.0
+     - 302 / 461
+     - 167 / 247
+     - 105 / 143
+     - 81 / 100
+
+The spread reaches 37.5 ps at D = 228 um, so the cluster diameter is set to 220 um. The smallest leaf
+that holds the slew there is ``sg13g2_buf_8``, with 93 ps at the farthest sink at the typical corner and
+130 ps at the slow corner. ``sg13g2_buf_4`` passes only up to about 165 um, and ``sg13g2_buf_2`` exceeds
+the slew limit at every diameter. The leaf cell is named to the tree builder with
+``-sink_clustering_buffer``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Value
+   * - ``cts_cluster_size``
+     - 8
+   * - ``cts_cluster_diameter``
+     - 220 um
+   * - leaf cell
+     - ``sg13g2_buf_8``
+
+A timing run on the same cluster of 220 um (the kit's tables, the wire as above) gave 92 ps and 123 ps at
+the farthest sink and a spread of 28 ps, so the model's bound is about 25% high on the spread and 1 to
+7 ps high on the slew.
+
+If the builder measures a cluster's diameter corner to corner rather than as the side of the square,
+220 um gives about a third of the spread above (11.6 ps).
 
 Resets
 ------

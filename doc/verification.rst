@@ -343,6 +343,35 @@ may toggle, except the register port's held-word gate and the sequencer's gate w
 It also checks that every gate passes its clock in reset, that a multiplier's product changes only three
 edges after a load, that an SRAM is not read twice without a write between, that a memory test access
 follows a port request, and that the transform loads its multiplier at most twice in four engine cycles.
+The transform's loads are counted on the engine clock, because the transform's own clock stops between
+transforms.
+
+Quiet windows cannot see the gates below the engine gate, because the engine clock runs for one unit's work
+while another unit's gate may be held open. The watch therefore judges each of these gates at every edge of
+its parent clock against its own unit's work, as seen at the unit's ports. The unit clock must pass the edge
+that follows a cycle of work and stop at every other edge. An edge in reset, the first edge after a reset
+and every edge while ``scan_en`` is high are not judged, because the gates open then by design. The watch
+also checks that the multiplier's held operands (``a_re_q`` to ``b_im_q``) change only at an edge with a
+load, and that the transform's product register changes only at an edge that ends slot 2 or 3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Parent clock
+     - Work in the cycle before the edge
+   * - ``u_fft_gate``
+     - ``engine_clk``
+     - ``busy`` or ``start`` of ``u_fft``
+   * - ``u_accum_gate``
+     - ``engine_clk``
+     - ``busy`` or ``product_ahead`` of ``u_accum``
+   * - ``u_test_gate``
+     - ``engine_clk``
+     - ``busy`` or ``start`` of ``u_coherence``
+
+These rules bind to the lane and the multiplier, so they run on the RTL only. The netlist watch binds to
+the kit's gate cell and judges the new gate cells against quiet windows and reset, like every other gate.
 
 .. list-table::
    :header-rows: 1
@@ -356,10 +385,50 @@ follows a port request, and that the transform loads its multiplier at most twic
        macro by their instance names; the multiplier rule has no module to bind to there
    * - ``make gate-watch-replay``
      - each power-only survivor's patch in ``tests/cases/mutants/watch`` (and ``watch_one_lane`` at one
-       lane), run without assertions: the watch must fail every one, and the unpatched RTL must pass
+       lane), and the patches of the gates below the engine gate, run without assertions: the watch must fail
+       every one, and the unpatched RTL must pass
 
 Each target takes ``BLOCK``. Each has a self-test that feeds it a bad input: a netlist with lane 0's zoom
 gate tied open, a patch that the watch cannot see, and at one lane a top without its idle gates.
+``make gate-watch-unit-selftest`` runs the ``workload`` run without assertions on a copy of the RTL with the
+transform's gate held open, which only the unit rule can see, and passes when the watch fails it.
+
+Nine patches in ``tests/cases/mutants`` cover the gates below the engine gate. Each names the
+``workload`` run for both replays. With the assertions on, each fires the assertion below. With them left
+out, the watch fails each one. The patches that drop a term also fail the bench, since the unit then
+misses its start or stops in mid-work.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Patch
+     - Change
+     - Assertion
+   * - ``fft_gate_pin_stuck_high.patch``
+     - enable of ``u_fft_gate`` stuck at 1
+     - ``fft_clock_follows_work``
+   * - ``accum_gate_pin_stuck_high.patch``
+     - enable of ``u_accum_gate`` stuck at 1
+     - ``accum_clock_follows_work``
+   * - ``test_gate_pin_stuck_high.patch``
+     - enable of ``u_test_gate`` stuck at 1
+     - ``test_clock_follows_work``
+   * - ``fft_gate_busy_dropped.patch``, ``fft_gate_start_dropped.patch``
+     - ``fft_busy`` or ``engine_start_q`` left out of ``fft_gate_enable``
+     - ``fft_work_finds_gate_open``
+   * - ``accum_gate_busy_dropped.patch``, ``accum_gate_start_dropped.patch``
+     - ``accum_busy`` or ``product_ahead`` left out of ``accum_gate_enable``
+     - ``accum_work_finds_gate_open``
+   * - ``test_gate_busy_dropped.patch``, ``test_gate_start_dropped.patch``
+     - ``test_busy`` or ``test_start_q`` left out of ``test_gate_enable``
+     - ``test_work_finds_gate_open``
+
+While the multiplier's product stages had gates of their own (record 19, trial A),
+``multiplier_load_stuck_high.patch`` (``b_im_q`` loaded in every cycle) no longer fired
+``product_follows_load``, because the partial-product stage took the operands only one edge after a load.
+The multiplier therefore has a third assertion, ``operands_follow_load``, which the patch names, and the
+watch's operand rule catches the same patch in ``make gate-watch-replay``. The stage gates were taken out
+again, and the assertion and the rule stay.
 
 One-lane block
 --------------
@@ -664,6 +733,656 @@ was not run on release 1.4. The record buffer survivor needs ``spur_tready`` hel
 while the lane pushes its second record, and ``mag_din[30]`` needs about 2,731 frames of a full-scale tone.
 The netlist watch was not run at one lane.
 
+Record hand-over after an abort
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+At one lane the record arbiter's control gate opens for ``holding``, ``record_valid`` and ``record_ready``.
+The last term matters only when an abort reaches the lane in the first cycle of a hand-over while the
+arbiter holds nothing. ``record_valid`` then falls as ``record_ready`` rises, and only that term opens the
+gate once more, so that ``record_ready`` falls. Without it ``record_ready`` and a slot gate's enable stay
+high until the next record, which is pushed in its first cycle, and the 128-bit slot is clocked in every
+cycle meanwhile. ``make records-proof`` compares the arbiter
+from reset, with ``scan_en`` and every other input free, against a copy without the term, and finds
+``record_ready`` different two cycles after a one-cycle offer. The same comparison proves a copy with the
+enable's terms reordered equal, which ``make records-proof-selftest`` requires. Run on the whole one-lane
+block, the comparison gave no answer in 1,218 s, because the two designs part only after a sweep's transform.
+
+No bench run aborts in that cycle, so neither the bench nor the watch replay can see the change, and the
+patch lies in ``tests/cases/mutants/records_abort`` rather than with the replay's cases. ``make
+records-abort BLOCK=spd_one_lane`` runs a directed testbench on the one-lane block instead. It finds the
+abort delay that meets the first hand-over of a sweep (4,694 cycles after the last pair) and runs a second
+sweep, with the record hand-over watch bound. The watch requires each lane's ``record_ready`` to fall in
+the cycle after its ``record_valid`` was low. The RTL passes. The copy without the term fails the watch
+and the RTL's assertion ``control_work_finds_gate_open``, and the second sweep's records leave the port a cycle early (the same 126 records in the same order), as
+the table shows. Each pair of values is the RTL's and then the copy's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Lane abort
+     - ``record_valid``
+     - ``record_ready``
+     - Gate enable
+     - ``spur_tvalid``
+   * - 13,026
+     - 1
+     - 1, 1
+     - 0, 0
+     - 1, 1
+     - 0, 0
+   * - 13,027
+     - 0
+     - 0, 0
+     - 1, 1
+     - 1, 0
+     - 0, 0
+   * - 13,028 to 28,973
+     - 0
+     - 0, 0
+     - 0, 1
+     - 0, 0
+     - 0, 0
+   * - 28,974
+     - 0
+     - 1, 1
+     - 0, 1
+     - 1, 1
+     - 0, 0
+   * - 28,975
+     - 0
+     - 1, 1
+     - 1, 0
+     - 1, 1
+     - 0, 0
+   * - 28,976
+     - 0
+     - 0, 1
+     - 0, 1
+     - 1, 1
+     - 0, 1
+   * - 28,977
+     - 0
+     - 0, 0
+     - 0, 0
+     - 1, 1
+     - 1, 1
+
+With the watch added to the bench runs, ``make gate-watch BLOCK=spd_one_lane`` passes all twelve runs on
+the RTL. In the ``idle``, ``regs``, ``sweep3`` and ``mbist`` runs, the four that abort, and in the
+``one_lane`` run the watch finds no cycle of ``record_ready`` without ``record_valid`` to judge (``sweep3``
+has 4,866 hand-overs). The copy without the term passes these five runs, with both watches bound and the
+RTL's assertions left out.
+
+Release 1.5 checks
+------------------
+
+Mutant draws of release 1.5
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The three draws ran on both blocks on the RTL and bench of commit ``d91e8af``, whose RTL is that of
+``a618dd9`` (record 19, trial A, with the multiplier's stage gates). Every input that the draws' ``report.json`` lists has the same hash as in that commit. The
+``--seed 3`` draw of ``spd`` used this command, and the others ran in the same way, without ``--seed`` for
+the default draw and with ``signoff/spd_one_lane.toml`` for the one-lane block::
+
+    signoff run signoff/spd.toml --only mutants --seed 3 -j 3 --out build/draws/spd_3
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Block
+     - All modules
+     - Control logic
+     - Proved equivalent
+     - Set aside
+     - Verdict
+     - Wall time
+   * - default
+     - ``spd``
+     - 28 of 30
+     - 15 of 20
+     - 2 and 1
+     - none
+     - pass
+     - 9 min 40 s
+   * - ``--seed 2``
+     - ``spd``
+     - 26 of 30
+     - 14 of 20
+     - 1 and 0
+     - 1 (all modules)
+     - pass
+     - 9 min 31 s
+   * - ``--seed 3``
+     - ``spd``
+     - 25 of 30
+     - 14 of 20
+     - 1 and 1
+     - none
+     - fail, one below the bar of 26
+     - 9 min 59 s
+   * - default
+     - ``spd_one_lane``
+     - 28 of 30
+     - 18 of 20
+     - 2 and 1
+     - none
+     - pass
+     - 8 min 9 s
+   * - ``--seed 2``
+     - ``spd_one_lane``
+     - 26 of 30
+     - 18 of 20
+     - 0 and 2
+     - 1 (all modules)
+     - pass
+     - 6 min 22 s
+   * - ``--seed 3``
+     - ``spd_one_lane``
+     - 25 of 30
+     - 13 of 20
+     - 1 and 0
+     - none
+     - fail, one below both bars (26 and 14)
+     - 9 min 39 s
+
+The equivalents are given for all modules and then for control logic. Both set-aside mutants are the SCE
+pin of a capture gate stuck at 0 (number 5 at two lanes, 4 at one lane), which shows only in scan mode.
+Against the draws of release 1.4, the default draw gains one mutant over all modules on both blocks:
+``set_threshold[3]`` stuck at 0, which the ``levels`` run now checks, is caught. The other draws hold the
+same survivors, some under new numbers, with their places moved by the RTL's later edits.
+
+All six draws were run again on the release RTL (commit ``fa25eb4``, without the stage gates) into
+``build/draws2``. They gave the same figures and the same survivors. Only the numbers moved in the
+``--seed 2`` draws: on ``spd`` numbers 105, 3, 6 and 7 became 104, 2, 5 and 6, and on ``spd_one_lane``
+number 27 became 28. The table below gives the first run's numbers.
+
+Survivors of release 1.5
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+A power-only survivor changes no port value, only clock edges or the activity of SRAMs and flip-flops. Each
+has a patch in ``tests/cases/mutants`` that ``make gate-watch-replay`` runs with the RTL's assertions left
+out, and the clock-gate watch fails every one. A patch changes a module rather than one instance, so the
+patch for a mutant in one lane or one SRAM applies it to all of them. A functional survivor changes a port
+in a case that no bench run holds. Where no input that the interface allows reaches the change, the table
+says why. The places are files in ``rtl/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Number
+     - Place
+     - Change
+     - Class
+     - Patch, or the case that would reach it
+   * - ``spd`` default
+     - 1
+     - ``spd_regfile.sv:335``
+     - ``dropped[5]`` stuck at 0
+     - functional, no allowed input found
+     - needs a dropped frame. None can occur, because the engine's frame (4,647 cycles) is shorter than the
+       shortest fill (8,192 cycles at R = 8)
+   * - ``spd`` default
+     - 9
+     - ``spd_mbist.sv:126``
+     - ``mbist_wen`` stuck at 1 in ``mbist_wen | mbist_ren``
+     - power only
+     - ``watch/mbist_request_write_stuck_high.patch`` (the same term)
+   * - ``spd`` default
+     - 91
+     - ``spd_lane.sv:266``
+     - ``~engine_idle`` stuck at 0 in ``frame_dropped`` (lane 1)
+     - functional, no allowed input found
+     - needs a dropped frame. None can occur, because the engine's frame (4,647 cycles) is shorter than the
+       shortest fill (8,192 cycles at R = 8)
+   * - ``spd`` default
+     - 96
+     - ``spd_lane.sv:147``
+     - ``test_start`` stuck at 1 in ``lane_work`` (lane 1)
+     - power only
+     - ``lane_test_start_stuck_high.patch``
+   * - ``spd`` default
+     - 100
+     - ``spd_zoom.sv:122``
+     - ``sum_valid`` stuck at 1 in ``gate_enable_next`` (lane 0)
+     - power only
+     - ``zoom_sum_valid_stuck_high.patch``
+   * - ``spd`` default
+     - 101
+     - ``spd_lane.sv:206``
+     - ``start`` stuck at 1 as the load of ``band_q`` (lane 1)
+     - functional, no allowed input found
+     - the sequencer holds the step's settings for the whole step, so the latch reloads the same value
+   * - ``spd`` default
+     - 105
+     - ``spd_zoom.sv:122``
+     - ``sum_valid`` inverted in ``gate_enable_next`` (lane 1)
+     - power only
+     - ``zoom_sum_valid_inverted.patch``
+   * - ``spd`` ``--seed 2``
+     - 3
+     - ``spd_zoom.sv:122``
+     - ``sum_valid`` stuck at 1 in ``gate_enable_next`` (lane 0)
+     - power only
+     - ``zoom_sum_valid_stuck_high.patch``
+   * - ``spd`` ``--seed 2``
+     - 6
+     - ``spd_fft.sv:240``
+     - ``last_period`` stuck at 0 in ``reading`` (lane 0)
+     - power only
+     - ``watch/fft_drain_read_kept.patch``
+   * - ``spd`` ``--seed 2``
+     - 7
+     - ``spd_regfile.sv:302``
+     - ``dropped_enable`` stuck at 0
+     - functional, no allowed input found
+     - the counter is zero from reset and a write only clears it, so it needs a dropped frame. None can occur,
+       because the engine's frame (4,647 cycles) is shorter than the shortest fill (8,192 cycles at R = 8)
+   * - ``spd`` ``--seed 2``
+     - 19
+     - ``spd_coherence.sv:84``
+     - ``slot_free`` stuck at 1 in ``issue`` (lane 1)
+     - functional, record timing only
+     - only the cycle in which a record leaves while ``spur_tready`` holds it back, which the bench does not
+       judge and the interface leaves free
+   * - ``spd`` ``--seed 2``
+     - 91
+     - ``spd_lane.sv:157``
+     - ``~lane_done_next & lane_work`` stuck at 1 (lane 0)
+     - power only
+     - ``lane_gate_work_stuck_high.patch``
+   * - ``spd`` ``--seed 2``
+     - 92
+     - ``spd_zoom.sv:122``
+     - ``gate_enable_next`` stuck at 1 (lane 1)
+     - power only
+     - ``zoom_gate_enable_stuck_high.patch``
+   * - ``spd`` ``--seed 2``
+     - 93
+     - ``spd_coherence.sv:84``
+     - ``waiting`` stuck at 1 in ``~waiting`` (lane 0)
+     - functional, record timing only
+     - only the cycle in which a record leaves while ``spur_tready`` holds it back, which the bench does not
+       judge and the interface leaves free
+   * - ``spd`` ``--seed 2``
+     - 95
+     - ``spd_clock_gate.sv:14``
+     - ``~rst_n`` inverted in one SRAM gate (lane 1, memory 1)
+     - power only
+     - ``gate_reset_term_inverted.patch``, which inverts the term in every gate
+   * - ``spd`` ``--seed 2``
+     - 100
+     - ``spd_regfile.sv:314``
+     - ``|frame_dropped`` inverted in ``dropped_enable``
+     - power only
+     - ``dropped_enable_inverted.patch``
+   * - ``spd`` ``--seed 2``
+     - 105
+     - ``spd_cmul.sv:45``
+     - ``load`` stuck at 1 as the load of ``b_im_q`` (lane 1)
+     - power only
+     - ``multiplier_load_stuck_high.patch`` (``b_im_q`` moved out of the load)
+   * - ``spd`` ``--seed 3``
+     - 5
+     - ``spd_lane.sv:147``
+     - ``take`` inverted in ``lane_work`` (lane 0)
+     - power only
+     - ``lane_take_inverted.patch``
+   * - ``spd`` ``--seed 3``
+     - 6
+     - ``spd_accum.sv:172``
+     - ``mag_din[30]`` stuck at 0 (lane 0)
+     - functional
+     - a bin summed to ``2**30``, about 2,731 frames of a full-scale tone
+   * - ``spd`` ``--seed 3``
+     - 10
+     - ``spd_sram.sv:30``
+     - ``~wen`` stuck at 1 at ``A_REN`` of ``u_frame_pong`` (lane 0)
+     - power only
+     - ``watch/frame_read_on_write.patch``, which holds ``A_REN`` high in every SRAM
+   * - ``spd`` ``--seed 3``
+     - 29
+     - ``spd_lane.sv:147``
+     - the first seven terms of ``lane_work`` inverted (lane 0)
+     - power only
+     - ``lane_work_inverted.patch``
+   * - ``spd`` ``--seed 3``
+     - 30
+     - ``spd_lane.sv:157``
+     - ``~lane_done_next & lane_work`` stuck at 1 (lane 1)
+     - power only
+     - ``lane_gate_work_stuck_high.patch``
+   * - ``spd`` ``--seed 3``
+     - 92
+     - ``spd_lane.sv:206``
+     - ``start`` inverted as the load of ``threshold_q`` (lane 0)
+     - functional, no allowed input found
+     - the sequencer holds the step's settings for the whole step, so the latch reloads the same value in
+       every lane clock cycle after the start
+   * - ``spd`` ``--seed 3``
+     - 97
+     - ``spd_zoom.sv:445``
+     - ``sum_valid`` never reset (lane 0)
+     - power only
+     - ``watch/zoom_sum_valid_reset_dropped.patch``
+   * - ``spd`` ``--seed 3``
+     - 98
+     - ``spd_fft.sv:207``
+     - bit 0 of the slot counter's value after an abort (lane 0)
+     - functional, no allowed input found
+     - the engine is idle after an abort, and the next start clears the counter
+   * - ``spd`` ``--seed 3``
+     - 99
+     - ``spd_fft.sv:317``
+     - ``slot_q[1]`` stuck at 1 as the load of ``product_im`` (lane 1)
+     - power only, new patch
+     - ``watch/transform_product_load_stuck_high.patch``, with the watch's new product register rule. The
+       register takes the multiplier's output in every slot of the butterfly passes, which nothing reads
+   * - ``spd`` ``--seed 3``
+     - 101
+     - ``spd_coherence.sv:109``
+     - ``slot_free`` stuck at 1 as the clear of ``waiting`` (lane 0)
+     - functional, record timing only
+     - only the cycle in which a record leaves while ``spur_tready`` holds it back, which the bench does not
+       judge and the interface leaves free
+   * - ``spd`` ``--seed 3``
+     - 108
+     - ``spd_lane.sv:147``
+     - the coherence test's ``busy`` inverted in ``lane_work`` (lane 0)
+     - power only
+     - ``lane_test_busy_inverted.patch``
+   * - ``spd_one_lane`` default
+     - 1
+     - ``spd_regfile.sv:335``
+     - ``dropped[5]`` stuck at 0
+     - functional, no allowed input found
+     - needs a dropped frame. None can occur, because the engine's frame (4,647 cycles) is shorter than the
+       shortest fill (8,192 cycles at R = 8)
+   * - ``spd_one_lane`` default
+     - 30
+     - ``spd_lane.sv:246``
+     - bit 2 of ``frames_taken + 1`` stuck at 0
+     - functional
+     - a step of five frames or more, which never ends. No bench case has more than four. The 4,096-frame
+       average of ``make long-sim`` would reach it, but was not run
+   * - ``spd_one_lane`` default
+     - 93
+     - ``spd_zoom.sv:122``
+     - ``sum_valid`` stuck at 1 in ``gate_enable_next``
+     - power only
+     - ``zoom_sum_valid_stuck_high.patch``
+   * - ``spd_one_lane`` default
+     - 110
+     - ``spd_lane.sv:147``
+     - the first four terms of ``lane_work`` stuck at 1
+     - power only
+     - ``watch/lane_work_request_terms_stuck_high.patch``
+   * - ``spd_one_lane`` ``--seed 2``
+     - 0
+     - ``spd_zoom.sv:122``
+     - ``sum_valid`` stuck at 1 in ``gate_enable_next``
+     - power only
+     - ``zoom_sum_valid_stuck_high.patch``
+   * - ``spd_one_lane`` ``--seed 2``
+     - 3
+     - ``spd_fft.sv:240``
+     - ``last_period`` stuck at 0 in ``reading``
+     - power only
+     - ``watch/fft_drain_read_kept.patch``
+   * - ``spd_one_lane`` ``--seed 2``
+     - 5
+     - ``spd_regfile.sv:302``
+     - ``dropped_enable`` stuck at 0
+     - functional, no allowed input found
+     - as ``spd`` ``--seed 2`` number 7
+   * - ``spd_one_lane`` ``--seed 2``
+     - 27
+     - ``spd_lane.sv:248``
+     - bit 7 of ``frames_taken + 1`` stuck at 0
+     - functional
+     - a step of 129 frames or more, which never ends, as in ``make long-sim`` (not run)
+   * - ``spd_one_lane`` ``--seed 2``
+     - 91
+     - ``spd_lane.sv:157``
+     - ``~lane_done_next & lane_work`` stuck at 1
+     - power only
+     - ``lane_gate_work_stuck_high.patch``
+   * - ``spd_one_lane`` ``--seed 2``
+     - 93
+     - ``spd_coherence.sv:84``
+     - ``waiting`` stuck at 1 in ``~waiting``
+     - functional, record timing only
+     - only the cycle in which a record leaves while ``spur_tready`` holds it back, which the bench does not
+       judge and the interface leaves free
+   * - ``spd_one_lane`` ``--seed 3``
+     - 2
+     - ``spd_records.sv:87``
+     - ``fill[1]`` stuck at 0 in ``waiting``
+     - functional
+     - ``spur_tready`` held low behind a second beat while the lane pushes its second record: a full buffer
+       counts as empty and the sweep hangs
+   * - ``spd_one_lane`` ``--seed 3``
+     - 5
+     - ``spd_lane.sv:147``
+     - ``take`` inverted in ``lane_work``
+     - power only
+     - ``lane_take_inverted.patch``
+   * - ``spd_one_lane`` ``--seed 3``
+     - 6
+     - ``spd_accum.sv:172``
+     - ``mag_din[30]`` stuck at 0
+     - functional
+     - as ``spd`` ``--seed 3`` number 6
+   * - ``spd_one_lane`` ``--seed 3``
+     - 9
+     - ``spd_sram.sv:30``
+     - ``~wen`` stuck at 1 at ``A_REN`` of ``u_frame_pong``
+     - power only
+     - ``watch/frame_read_on_write.patch``
+   * - ``spd_one_lane`` ``--seed 3``
+     - 23
+     - ``spd_lane.sv:147``
+     - the first seven terms of ``lane_work`` inverted
+     - power only
+     - ``lane_work_inverted.patch``
+   * - ``spd_one_lane`` ``--seed 3``
+     - 91
+     - ``spd_lane.sv:206``
+     - ``start`` inverted as the load of ``threshold_q``
+     - functional, no allowed input found
+     - as ``spd`` ``--seed 3`` number 92
+   * - ``spd_one_lane`` ``--seed 3``
+     - 95
+     - ``spd_zoom.sv:445``
+     - ``sum_valid`` never reset
+     - power only
+     - ``watch/zoom_sum_valid_reset_dropped.patch``
+   * - ``spd_one_lane`` ``--seed 3``
+     - 96
+     - ``spd_fft.sv:207``
+     - bit 0 of the slot counter's value after an abort
+     - functional, no allowed input found
+     - as ``spd`` ``--seed 3`` number 98
+   * - ``spd_one_lane`` ``--seed 3``
+     - 97
+     - ``spd_coherence.sv:109``
+     - ``slot_free`` stuck at 1 as the clear of ``waiting``
+     - functional, record timing only
+     - only the cycle in which a record leaves while ``spur_tready`` holds it back, which the bench does not
+       judge and the interface leaves free
+   * - ``spd_one_lane`` ``--seed 3``
+     - 99
+     - ``spd_regfile.sv:127``
+     - ``req_seen`` never reset
+     - functional, no allowed input found
+     - its gate is open in reset and ``req_sync`` is reset, so the flop takes 0 at the first edge of a reset.
+       Only a core reset with no clock edge in it would differ. The same mutant is proved equivalent at two
+       lanes (``--seed 3`` number 102)
+   * - ``spd_one_lane`` ``--seed 3``
+     - 100
+     - ``spd_lane.sv:147``
+     - the coherence test's ``busy`` inverted in ``lane_work``
+     - power only
+     - ``lane_test_busy_inverted.patch``
+   * - ``spd_one_lane`` ``--seed 3``
+     - 108
+     - ``spd_fft.sv:298``
+     - ``~slot_q[1]`` stuck at 1 in ``mul_load``
+     - power only
+     - ``watch/transform_load_slot_stuck_high.patch``
+
+Only ``--seed 3`` number 99 of the two-lane block needed a new patch. The transform's product register
+(``product_re`` and ``product_im``) loads in slots 2 and 3 of each period. With the load stuck at 1 for
+``product_im``, the register also takes the multiplier's output in slots 0 and 1. In the cross-product pass
+the output holds from slot 3 to slot 1, so the register takes the same value, and in the butterfly passes
+nothing reads it. The ports do not change and no gate opens in another cycle, so no rule of the watch could
+see it. The transform watch now also requires that the product register change only at an edge that ends
+slot 2 or 3. The patch (``watch/transform_product_load_stuck_high.patch``) fails the ``one_lane`` run on
+this rule with 2,036 faults at either lane count while the bench passes, and ``make
+gate-watch-product-selftest`` shows the rule refusing the same copy. With the RTL's assertions on, the
+patched copy passes the ``one_lane`` and ``workload`` runs, so the patch has no assertion replay.
+
+Counting the power-only survivors as caught, as the watch does in the simulator, gives the figures below.
+The sign-off command cannot count them, so the verdicts above stand.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - ``spd``
+     - ``spd_one_lane``
+   * - default
+     - 29 of 30, 18 of 20
+     - 28 of 30, 20 of 20
+   * - ``--seed 2``
+     - 28 of 30, 19 of 20
+     - 28 of 30, 19 of 20
+   * - ``--seed 3``
+     - 29 of 30, 17 of 20
+     - 28 of 30, 16 of 20
+
+On the release RTL (commit ``fa25eb4`` with the self-tests' fix of ``bd3b99e``) the replays, the watch
+and their self-tests passed on both blocks, with ``THREADS=3``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - ``spd``
+     - ``spd_one_lane``
+   * - ``make mutant-replay``
+     - pass, 31 patches
+     - pass, 31 patches
+   * - ``make gate-watch``
+     - pass, 12 runs, 99 gates
+     - pass, 12 runs, 72 gates, 6 of them idle gates
+   * - ``make gate-watch-replay``
+     - pass, 26 patches and the multiplier's operand load
+     - pass, 32 patches and the multiplier's operand load
+   * - self-tests
+     - ``mutant-replay-selftest``, ``gate-watch-replay-selftest``, ``gate-watch-unit-selftest`` and
+       ``gate-watch-product-selftest`` refused their bad inputs
+     - ``gate-watch-idle-selftest`` refused its bad input
+
+Clock-gate watch on the netlists
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make gate-watch-netlist`` passed all twelve runs on the synthesized and the routed netlists of both
+blocks, on the layouts of record 19's trial D, which the release run rebuilds from the same inputs. On the
+routed netlists it watched 99 gate cells at two lanes and 72 at one lane, 6 of them idle gates. The unit,
+multiplier and transform rules bind to RTL modules and did not run there. ``make
+gate-watch-netlist-selftest`` refused a copy of each block's synthesized netlist of trial A with lane 0's zoom gate tied
+open.
+
+Long average
+~~~~~~~~~~~~
+
+You run the 4,096-frame average with ``make long-sim`` (``BLOCK=spd_one_lane`` for the one-lane block). It
+builds the bench in Verilator with two monitors bound into every lane (``tb/spd_long_monitor.sv``). The frame
+monitor records the highest value of the lane's ``frames_taken`` and which of its 13 bits rose and fell. The
+sum monitor takes every magnitude sum that the accumulate unit registers into ``mag_din[31:0]`` and records
+the highest, its bin, and which bits were ever set. Both print one line per lane after the bench's verdict,
+and the run fails when a lane takes no frame or its accumulate unit writes no sum. ``make long-sim-selftest``
+runs the idle run, which passes the bench without a frame, through the same build and passes only if the
+monitors refuse it. It passes on both blocks.
+
+On ``spd`` the run passes on the RTL of commit ``d91e8af`` (trial A, whose lanes differ from the release
+only in the multiplier's stage gates) in 533 s of simulation (252 ms of simulated time, 8,388,608 input
+pairs), and the 6 records equal the model's. It was run again on the release RTL (commit ``19aa1dc``) with the same figures: 33,560,521 checks, no
+error, 6 records, in 552 s of simulation. The model
+writes the one-lane block's long case with ``gen_cases.py --long --lanes 1``: the same input pairs and the
+same floor and threshold rule, with the first offset alone, so that it runs as one step at one lane. ``make
+BLOCK=spd_one_lane long-sim`` reads it from ``build/model/one_lane_long`` and passes on the release RTL in
+398 s of simulation, and its 3 records equal the model's. The two-lane long case and the cases in
+``tests/cases`` are unchanged byte for byte.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Block and lane
+     - Highest ``frames_taken``
+     - Bits that rose
+     - Bits that fell
+     - Highest magnitude sum (bin)
+     - Bits 24 to 31 set
+   * - ``spd``, lane 0
+     - 4,096
+     - 0 to 12
+     - 0 to 11
+     - 1,954,357 (21)
+     - none
+   * - ``spd``, lane 1
+     - 4,096
+     - 0 to 12
+     - 0 to 11
+     - 2,370,638 (219)
+     - none
+   * - ``spd_one_lane``, lane 0
+     - 4,096
+     - 0 to 12
+     - 0 to 11
+     - 1,954,357 (21)
+     - none
+
+Every lane writes 1,048,576 sums (256 bins in each of 4,096 frames). Bit 12 of ``frames_taken`` rises at the
+last frame and stays set until the next start, which this run does not have. The highest sums equal the
+model's records for bins 21 and 219. No written sum sets a bit above 21, so ``mag_din[30]`` (a sum of 2**30,
+about 450 times the highest here) is out of the long average's reach. The case's tones lie well below full
+scale. Catching that survivor needs a case with a full-scale tone over at least 2,731 frames.
+
+Bits 2 and 7 of ``frames_taken`` both rise and fall, so the run reaches the two frame counter survivors. To
+see whether it also catches them, each one was written by hand into a copy of ``rtl/spd_lane.sv``, with that
+bit of the counter's increment held at 0, and run through ``make long-sim`` on ``spd``. This follows the
+draw's description and is not the sign-off command's own mutant. Both copies fail. The counter wraps at 4 or
+at 128 frames, ``take_last`` never comes, and the bench reports no ``DONE`` 400 us after the last pair, with 0
+of 6 records out. The monitors show the wrap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy of ``spd``
+     - Bench
+     - Highest ``frames_taken``
+     - Highest magnitude sum (bin)
+   * - release RTL
+     - pass, 6 of 6 records
+     - 4,096
+     - 2,370,638 (219)
+   * - bit 2 of the increment at 0
+     - fail, no ``DONE``, 7 errors
+     - 3
+     - 2,367 (219)
+   * - bit 7 of the increment at 0
+     - fail, no ``DONE``, 7 errors
+     - 127
+     - 74,263 (219)
+
+Each run takes about 9 minutes of simulation and about 4.5 minutes to build on a loaded machine. The sign-off
+command's own mutants were not run through the long average, and ``mag_din[30]`` was not tried, since no sum
+in this case comes near it.
+
 The project's own checks
 ------------------------
 
@@ -709,6 +1428,15 @@ The project's own checks
        runs in the simulator with its assertion, and the unpatched RTL passes them
      - a patch that holds the BIST bus gate open, which no assertion watches (the patched copy passes), and a
        patch that no longer applies
+   * - ``make records-proof``
+     - the one-lane record arbiter from reset: equal to its own copy, and different at ``record_ready`` from a
+       copy without the gate's ``record_ready`` term
+     - a copy with the gate enable's terms reordered, which it proves equal (``make records-proof-selftest``)
+   * - ``make records-abort BLOCK=spd_one_lane``
+     - an abort in the first hand-over of a sweep: the record hand-over watch passes the RTL and fails the
+       copy without the gate's ``record_ready`` term
+     - the record arbiter's gate held open, which changes nothing that the watch sees
+       (``make records-abort-selftest``)
    * - ``make spare-resets``
      - every spare flop's reset traces back through buffers and inverter pairs to the synchronized core reset
      - the final layout with one spare flop's reset moved onto a tie-high net (``make spare-resets-selftest``),
@@ -783,9 +1511,11 @@ case byte for byte.
 What was not run
 ----------------
 
-On release 1.4 the three draws ran on both blocks on commit ``6ddef1f``, before the threshold check was
-added; the release run drew the default mutants only (28 of 30 on both blocks, 15 of 20 in control logic
-on ``spd`` and 18 of 20 on ``spd_one_lane``). The long average (``make long-sim``) was not run again, so
-the frame counter survivors that it would reach stay unanswered. The clock-gate watch ran on the one-lane
-RTL but not on its netlists. The functional survivors listed in section Mutant draws of release 1.4, other
-than the threshold's bit 3, have no test in the bench.
+On release 1.5 the three draws ran on both blocks on the release RTL, and the ``--seed 3`` draw misses its
+bars on both blocks in the sign-off command's count, as it did on release 1.4. The functional survivors in
+section Survivors of release 1.5 have no test in the locked bench: ``mag_din[30]`` needs a full-scale tone
+over about 2,731 frames, which the long average does not reach, and the record timing survivors need
+back-pressure on the record port, which the bench does not judge. The frame counter survivors are reached
+and caught by ``make long-sim`` on hand-written copies, not by the sign-off command's own mutants. The long
+average and the netlist watch stay out of CI for time. The watch's unit, multiplier and transform rules bind to RTL modules
+and do not run on netlists.

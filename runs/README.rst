@@ -215,3 +215,12 @@ record says otherwise, with ``clk`` at 7.52 ns up to record 08 and at 6.66 ns fr
      - not recorded
      - 0
      - 950,348 (two-lane), 534,201 (one-lane)
+   * - 19_lane_engine_gates
+     - 19aa1dc
+     - trials A to F on both blocks, sign-off ``power`` and ``slack``; trial D chosen
+     - +0.106 (two-lane), +0.147 (one-lane), 150 MHz, trial D
+     - 0
+     - +0.086 (two-lane), +0.092 (one-lane)
+     - not recorded
+     - not run
+     - not recorded
