@@ -2,35 +2,35 @@ name,figure,value
 spd,bench_frame_cycles,4898
 spd,bench_window_from_ns,7714.1
 spd,bench_window_to_ns,254108
-spd,cell_area_um2,950348
+spd,cell_area_um2,955133
 spd,core_area_um2,2.9635e+06
 spd,die_area_um2,3.04078e+06
 spd,excepted_endpoints,348
 spd,exceptions,24
-spd,hold_slack_ns,0.094276
+spd,hold_slack_ns,0.086445
 spd,max_delays_ns,7.52
 spd,period_ns,7.52
-spd,power_mw,36.7847
-spd,setup_slack_ns,1.00346
-spd,synth_cells,50041
-spd,timed_endpoints,67596
-spd,wire_length_um,4.29865e+06
+spd,power_mw,32.3626
+spd,setup_slack_ns,0.965787
+spd,synth_cells,50055
+spd,timed_endpoints,67620
+spd,wire_length_um,4.27367e+06
 spd_150,bench_frame_cycles,4898
 spd_150,bench_window_from_ns,7154.1
 spd_150,bench_window_to_ns,225374
-spd_150,cell_area_um2,950348
+spd_150,cell_area_um2,955133
 spd_150,core_area_um2,2.9635e+06
 spd_150,die_area_um2,3.04078e+06
 spd_150,excepted_endpoints,348
 spd_150,exceptions,24
-spd_150,hold_slack_ns,0.094276
+spd_150,hold_slack_ns,0.086445
 spd_150,max_delays_ns,6.66
 spd_150,period_ns,6.66
-spd_150,power_mw,41.4631
-spd_150,setup_slack_ns,0.143457
-spd_150,synth_cells,50041
-spd_150,timed_endpoints,67596
-spd_150,wire_length_um,4.29865e+06
+spd_150,power_mw,36.476
+spd_150,setup_slack_ns,0.105786
+spd_150,synth_cells,50055
+spd_150,timed_endpoints,67620
+spd_150,wire_length_um,4.27367e+06
 spd_150_eco,bench_frame_cycles,4898
 spd_150_eco,bench_window_from_ns,7154.1
 spd_150_eco,bench_window_to_ns,225374
@@ -66,32 +66,32 @@ spd_eco,wire_length_um,4.28882e+06
 spd_one_lane,bench_frame_cycles,4898
 spd_one_lane,bench_window_from_ns,7714.1
 spd_one_lane,bench_window_to_ns,254108
-spd_one_lane,cell_area_um2,534201
+spd_one_lane,cell_area_um2,528698
 spd_one_lane,core_area_um2,1.6287e+06
 spd_one_lane,die_area_um2,1.68611e+06
-spd_one_lane,excepted_endpoints,348
+spd_one_lane,excepted_endpoints,344
 spd_one_lane,exceptions,24
-spd_one_lane,hold_slack_ns,0.086802
+spd_one_lane,hold_slack_ns,0.091976
 spd_one_lane,max_delays_ns,7.52
 spd_one_lane,period_ns,7.52
-spd_one_lane,power_mw,19.0147
-spd_one_lane,setup_slack_ns,1.29773
-spd_one_lane,synth_cells,26663
-spd_one_lane,timed_endpoints,40456
-spd_one_lane,wire_length_um,1.86559e+06
+spd_one_lane,power_mw,16.1731
+spd_one_lane,setup_slack_ns,1.00724
+spd_one_lane,synth_cells,26702
+spd_one_lane,timed_endpoints,40468
+spd_one_lane,wire_length_um,1.82117e+06
 spd_one_lane_150,bench_frame_cycles,4898
 spd_one_lane_150,bench_window_from_ns,7154.1
 spd_one_lane_150,bench_window_to_ns,225374
-spd_one_lane_150,cell_area_um2,534201
+spd_one_lane_150,cell_area_um2,528698
 spd_one_lane_150,core_area_um2,1.6287e+06
 spd_one_lane_150,die_area_um2,1.68611e+06
-spd_one_lane_150,excepted_endpoints,348
+spd_one_lane_150,excepted_endpoints,344
 spd_one_lane_150,exceptions,24
-spd_one_lane_150,hold_slack_ns,0.086802
+spd_one_lane_150,hold_slack_ns,0.091976
 spd_one_lane_150,max_delays_ns,6.66
 spd_one_lane_150,period_ns,6.66
-spd_one_lane_150,power_mw,21.4388
-spd_one_lane_150,setup_slack_ns,0.437729
-spd_one_lane_150,synth_cells,26663
-spd_one_lane_150,timed_endpoints,40456
-spd_one_lane_150,wire_length_um,1.86559e+06
+spd_one_lane_150,power_mw,18.2311
+spd_one_lane_150,setup_slack_ns,0.147238
+spd_one_lane_150,synth_cells,26702
+spd_one_lane_150,timed_endpoints,40468
+spd_one_lane_150,wire_length_um,1.82117e+06
