@@ -323,8 +323,9 @@ Clock tree before and after
 ---------------------------
 
 From ``make clock-report`` at the slow corner in mode ``func`` (arrivals of the rising edge at the
-registers' clock pins, in ns) and ``make power-breakdown`` at 133 MHz. The release 1.4 reports used an
-extraction made with the flow's rules, since the power runs extract only the typical corner.
+registers' clock pins, in ns) and ``make power-breakdown`` at 133 MHz. Both reports used an extraction
+made with the flow's rules, since the power runs extract only the typical corner. Record 20 gives the
+release run's reports, on sign-off's extraction.
 
 .. list-table::
    :header-rows: 1
