@@ -18,6 +18,12 @@ lowers the workload power. ``make handoff`` collects its delivery into ``build/s
 below, from the layout and its 150 MHz sign-off report. Release 1.3's own hand-off figures are in runs/,
 record 15, and release 1.2's, of the band mask ECO's changed layout, in record 13.
 
+Release 1.5 is an all-layer spin of both blocks with the same outlines, pins, supply straps and
+constraints. It gates the lane's transform, accumulate unit and coherence test each on its own work and
+rebuilds the clock tree behind the gates, which lowers the workload power by 12% on the two-lane block and
+15% on the one-lane block. The clock tree's insertion delay grew (runs/, record 20), and the views carry
+it. Its hand-off figures are in record 20.
+
 Every figure below comes from the sign-off and hand-off runs of release 1.1 (runs/, record 10), made on the
 layout built for the 150 MHz grade at commit ``bfe2a52``, unless a row says otherwise. The outline, the pins,
 the supply straps and the constraints are unchanged since, and the timing and power figures of later
@@ -362,10 +368,10 @@ than 100 um is outside what the block was checked for.
 The power figures come from ``make power`` with ``clk`` at 6.66 ns, on the routed layout at the typical
 corner with the 150 MHz sign-off run's typical parasitics, and land in
 ``build/spd/checks_150/power/power.txt``. ``power.rst`` in the hand-off collects them with the sign-off
-command's own figures and names the run of each. In that power run the workload drew 44.69 mW of
-standard-cell power, idle 7.0% and one lane 47.3% of that, and 96.8% of the flops sit behind a clock gate.
-The sign-off command's own power run of the workload gave 45.47 mW in all, of which 3.28 mW in the SRAMs.
-The drop fed at the TopMetal2 crossings was 0.114% on VDD and 0.088% on VSS.
+command's own figures and names the run of each. In release 1.5's power run the workload drew 35.35 mW
+of standard-cell power, idle 10.9% and one lane 49.7% of that, and 96.6% of the flops sit behind a
+clock gate. The sign-off command's own power run of the workload gave 36.48 mW in all, of which 3.27 mW
+in the SRAMs. The drop fed at the TopMetal2 crossings was 0.102% on VDD and 0.080% on VSS.
 
 Clocks
 ------
