@@ -224,3 +224,12 @@ record says otherwise, with ``clk`` at 7.52 ns up to record 08 and at 6.66 ns fr
      - not recorded
      - not run
      - not recorded
+   * - 20_release_1_5
+     - a20ebd5
+     - SIGNOFF PASS (release), both blocks at both grades, hand-off of both
+     - +0.106 / +0.966 (two-lane), +0.147 / +1.007 (one-lane)
+     - 0
+     - +0.086 (two-lane), +0.092 (one-lane)
+     - not recorded
+     - 0
+     - 955,133 (two-lane), 528,698 (one-lane)
