@@ -225,6 +225,9 @@ setup at the slow corner:
      - +1.787 / +2.647 (lane 1), from ``u_rst_sync_core.stage2$_DFF_PN0_``
      - +1.210 / +2.070, from ``u_rst_sync_core.stage2$_DFF_PN0_``
 
+The worst hold check at the fast corner is +0.592 ns at two lanes (``u_accum_gate`` of lane 1, from
+``u_accum.capture_valid``) and +0.669 ns at one lane (``u_test_gate``, from ``test_start_q``), at both grades.
+
 Worst paths
 -----------
 
