@@ -24,6 +24,11 @@ set cts_cluster_diameter 160
 set cts_leaf_buffer sg13g2_buf_4
 set cts_max_skew 0.15
 set cts_mend_buffer sg13g2_buf_4
+# The tree's upper nets of the two-lane block run up to 2 mm from the west clock port to the lane engines.
+# On Metal2 and Metal3 (2.5 ohm/um in the kit's clock estimate) their RC set the depth of the tree, so the
+# nets above the leaves are routed, and estimated, on Metal4 and Metal5 (0.63 and 0.68 ohm/um). The
+# one-lane block's tree meets its targets and keeps its layers.
+set clock_layers(spd) {Metal4 Metal5}
 # Each clock gate stands at the centre of its registers in both blocks (the one-lane block's record gave
 # +0.30 ns of setup at 6.66 ns from it), a master gate at the centre of the gates and registers below it
 set clock_gates_at_loads 1
@@ -93,7 +98,12 @@ proc read_backend_design {} {
     read_repair_constraints
     source $::rc_script
     set_dont_use $::dont_use
-    set_routing_layers -signal $::signal_layer_min-$::signal_layer_max
+    if {[info exists ::clock_layers($::top)]} {
+        set_wire_rc -clock -layers $::clock_layers($::top)
+        set_routing_layers -signal $::signal_layer_min-$::signal_layer_max -clock [join $::clock_layers($::top) -]
+    } else {
+        set_routing_layers -signal $::signal_layer_min-$::signal_layer_max
+    }
 }
 
 # Read the SDC of every mode, then the SRAM hold margin of repair, or with plain the SDC's own uncertainty

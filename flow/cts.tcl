@@ -208,64 +208,65 @@ read_repair_constraints
 # Size each lane trunk's driver for the load that the memory gates brought
 # The tree builder sized the buffer behind each lane gate for its own branch. Hung on it, the four memory
 # gates add wire to both SRAM columns of the lane, and in release 1.5 the two-lane block's lane 0 trunk
-# was left on an sg13g2_buf_2 with a 0.73 ns slew: every register of that lane came about 0.5 ns late
-# (record 21). Each trunk driver takes the tree cell that gives the earliest latest arrival at the outputs
-# of the trunk's loads; a driver that is already best stays as it is.
-proc trunk_drivers {} {
+# was left on an sg13g2_buf_2 with a 0.73 ns slew, so every register of that lane came about 0.5 ns late
+# (record 21). A larger driver also loads the lane gate, which clocks the engine gate and the deepest
+# branches, so each driver takes the tree cell that gives the lane's latest register the earliest clock.
+proc lane_trunks {} {
     set block [ord::get_db_block]
-    set drivers {}
+    set trunks {}
     foreach inst [$block getInsts] {
         set name [string map {\\ {}} [$inst getName]]
-        if {[regexp {^g_lane\[\d+\]\.u_lane\.g_memory_clock\[0\]\.u_memory_gate\.u_cell$} $name]} {
-            set trunk [[$inst findITerm CLK] getNet]
-            foreach iterm [$trunk getITerms] {
+        if {[regexp {^g_lane\[(\d+)\]\.u_lane\.g_memory_clock\[0\]\.u_memory_gate\.u_cell$} $name -> lane]} {
+            foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
                 if {[$iterm isOutputSignal]} {
-                    lappend drivers [$iterm getInst]
+                    lappend trunks $lane [$iterm getInst]
                 }
             }
         }
     }
-    return $drivers
+    return $trunks
 }
-proc trunk_late {driver} {
+proc latest_register {pins} {
     estimate_parasitics -placement
     set latest 0.0
-    foreach iterm [[[$driver findITerm X] getNet] getITerms] {
-        set load [$iterm getInst]
-        if {$load eq $driver} {
-            continue
-        }
-        foreach output [get_pins -of_objects [get_cells [$load getName]] -filter "direction == output"] {
-            set arrival [get_property $output arrival_max_rise]
-            if {$arrival ne "" && $arrival > $latest} {
-                set latest $arrival
-            }
+    foreach pin $pins {
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival > $latest} {
+            set latest $arrival
         }
     }
     return $latest
 }
-foreach driver [trunk_drivers] {
+set register_clock_pins [all_registers -clock_pins]
+foreach {lane driver} [lane_trunks] {
     set cell [[$driver getMaster] getName]
     if {$cell ni $cts_buffers} {
         error "cts: trunk driver [$driver getName] is $cell, not a tree cell"
     }
+    set pins {}
+    foreach pin $register_clock_pins {
+        if {[string match "g_lane\\\[$lane\\\].*" [get_full_name $pin]]
+            && [get_property [get_cells -of_objects $pin] ref_name] ne $macro_cell} {
+            lappend pins $pin
+        }
+    }
     set best $cell
-    set best_late [trunk_late $driver]
-    set first_late $best_late
+    set first_late [latest_register $pins]
+    set best_late $first_late
     foreach candidate $cts_buffers {
         if {$candidate eq $cell} {
             continue
         }
         replace_cell [get_cells [$driver getName]] $candidate
-        set late [trunk_late $driver]
+        set late [latest_register $pins]
         if {$late < $best_late - 0.001} {
             set best $candidate
             set best_late $late
         }
     }
     replace_cell [get_cells [$driver getName]] $best
-    puts [format "cts: trunk driver %s %s -> %s, latest arrival behind it %.3f -> %.3f ns" \
-              [$driver getName] $cell $best $first_late [trunk_late $driver]]
+    puts [format "cts: lane %d trunk driver %s %s -> %s, latest of %d registers %.3f -> %.3f ns" \
+              $lane [$driver getName] $cell $best [llength $pins] $first_late [latest_register $pins]]
 }
 
 # Report the tree before repair
