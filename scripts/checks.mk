@@ -151,28 +151,55 @@ ir-drop:
 	IR_LIMITS=signoff/$(TOP).limits.toml \
 	IR_OUT=$(CHECKS_DIR)/ir_drop timeout 3600 $(OPENROAD) -exit -no_init scripts/ir_drop.tcl
 
-# Insertion delay, skew, tree size, memory clock offsets and clock-pin slew of the routed layout at both corners
+# Insertion delay, skew, tree size, memory clock offsets and clock-pin slew of the routed layout at the slow and
+# fast corners, and the tree's power and clock-pin slew at the typical corner
+# CLOCK_EXTRACTION takes the parasitics of a sign-off run on the same layout (signoff), extracts them with the
+# flow's rules (flow) or estimates them from the placement of a layout before routing (placement).
 # CLOCK_SLEW_LIMIT (ns) tightens every Liberty slew limit, to see the check refuse a tree.
 CLOCK_DIR          ?= $(CHECKS_DIR)/clock
 CLOCK_DEF          ?= $(FINAL_DIR)/$(TOP).def
 CLOCK_SIGNOFF_RUNS ?= $(SIGNOFF_OUT)
+CLOCK_EXTRACTION   ?= signoff
 CLOCK_SLEW_LIMIT   ?=
 CLOCK_THREADS      ?= 2
-.PHONY: clock-report
+CLOCK_CORNERS      := slow_1p08V_125C fast_1p32V_m40C typ_1p20V_25C
+.PHONY: clock-report clock-report-selftest
 clock-report:
 	@mkdir -p $(CLOCK_DIR)
-	@rm -f $(CLOCK_DIR)/report.txt $(CLOCK_DIR)/slow_1p08V_125C.txt $(CLOCK_DIR)/fast_1p32V_m40C.txt
+	@rm -f $(CLOCK_DIR)/report.txt $(CLOCK_DIR)/tables.txt $(CLOCK_DIR)/registers.tsv \
+	    $(foreach corner,$(CLOCK_CORNERS),$(CLOCK_DIR)/$(corner).txt $(CLOCK_DIR)/$(corner)_*.tsv)
 	@failed=0; \
-	for corner in slow fast; do \
+	for corner in slow fast typ; do \
 	    CLOCK_CORNER=$$corner CLOCK_DEF=$(CLOCK_DEF) CLOCK_SDC=$(SDC_FUNC) CLOCK_OUT=$(CLOCK_DIR) \
-	    CLOCK_SIGNOFF_RUNS=$(CLOCK_SIGNOFF_RUNS) CLOCK_SLEW_LIMIT=$(CLOCK_SLEW_LIMIT) CLOCK_THREADS=$(CLOCK_THREADS) \
+	    CLOCK_SIGNOFF_RUNS=$(CLOCK_SIGNOFF_RUNS) CLOCK_EXTRACTION=$(CLOCK_EXTRACTION) \
+	    CLOCK_SLEW_LIMIT=$(CLOCK_SLEW_LIMIT) CLOCK_THREADS=$(CLOCK_THREADS) \
 	    timeout 1800 $(OPENROAD) -exit -no_init scripts/clock_report.tcl || failed=1; \
 	done; \
-	for table in $(CLOCK_DIR)/slow_1p08V_125C.txt $(CLOCK_DIR)/fast_1p32V_m40C.txt; do \
+	if [ -f $(CLOCK_DIR)/slow_1p08V_125C_sinks.tsv ]; then \
+	    $(PYTHON) scripts/clock_tables.py --lanes $(LANES) --sinks $(CLOCK_DIR)/slow_1p08V_125C_sinks.tsv \
+	        --tree $(CLOCK_DIR)/slow_1p08V_125C_tree.tsv --out $(CLOCK_DIR)/tables.txt \
+	        --registers $(CLOCK_DIR)/registers.tsv || failed=1; \
+	fi; \
+	for table in $(CLOCK_DIR)/slow_1p08V_125C.txt $(CLOCK_DIR)/tables.txt $(CLOCK_DIR)/fast_1p32V_m40C.txt \
+	    $(CLOCK_DIR)/typ_1p20V_25C.txt; do \
 	    if [ -f $$table ]; then cat $$table; echo; fi; \
 	done > $(CLOCK_DIR)/report.txt; \
 	echo "clock-report: wrote $(CLOCK_DIR)/report.txt"; \
 	test $$failed -eq 0 || { echo "clock-report: FAIL"; exit 1; }
+
+# The report must refuse to run without a sign-off extraction of the layout
+CLOCK_BAD := $(CLOCK_DIR)_selftest
+clock-report-selftest:
+	@rm -rf $(CLOCK_BAD)
+	@mkdir -p $(CLOCK_BAD)/runs
+	@echo "clock-report-selftest: sign-off runs in the empty folder $(CLOCK_BAD)/runs"
+	@if $(MAKE) --no-print-directory clock-report CLOCK_EXTRACTION=signoff CLOCK_SIGNOFF_RUNS=$(CLOCK_BAD)/runs \
+	    CLOCK_DIR=$(CLOCK_BAD)/report > $(CLOCK_BAD)/selftest.log 2>&1; then \
+	    cat $(CLOCK_BAD)/selftest.log; echo "clock-report-selftest: the report ran without a sign-off extraction"; exit 1; fi
+	@grep -q "FAIL no sign-off extraction: none of the 0 runs" $(CLOCK_BAD)/selftest.log \
+	    || { cat $(CLOCK_BAD)/selftest.log; echo "clock-report-selftest: failed for another reason"; exit 1; }
+	@grep "FAIL no sign-off extraction" $(CLOCK_BAD)/selftest.log
+	@echo "clock-report-selftest: refused as expected"
 
 # Leaf cluster of the clock tree from the kit's Liberty and the platform's clock wire RC: the largest diameter
 # whose spread within a cluster stays within a quarter of cts_max_skew, and the smallest leaf cell that holds

@@ -9,6 +9,7 @@ set clock_names {clk cfg_clk}
 file mkdir $out_dir
 
 # Pick the corner's libraries
+# The typical libraries lie beside the slow ones.
 switch $corner {
     slow {
         set corner_name slow_1p08V_125C
@@ -17,6 +18,11 @@ switch $corner {
     fast {
         set corner_name fast_1p32V_m40C
         set libs $fast_libs
+    }
+    typ {
+        set corner_name typ_1p20V_25C
+        set libs [list [file join [file dirname [lindex $slow_libs 0]] sg13g2_stdcell_typ_1p20V_25C.lib] \
+                      [file join [file dirname [lindex $slow_libs 1]] ${macro_cell}_typ_1p20V_25C.lib]]
     }
     default {
         puts "clock-report: FAIL unknown corner $corner"
@@ -30,19 +36,32 @@ foreach input [concat [list $layout $::env(CLOCK_SDC) $tech_lef $cell_lef $macro
     }
 }
 
-# Take the parasitics of a sign-off run on this same layout, or else extract them as the flow does
+# Find the parasitics of a sign-off run on this same layout
+set extraction $::env(CLOCK_EXTRACTION)
+if {$extraction ni {signoff flow placement}} {
+    puts "clock-report: FAIL CLOCK_EXTRACTION is $extraction, not signoff, flow or placement"
+    exit 1
+}
 set spef ""
-set spef_time 0
-foreach run_def [glob -nocomplain [file join $::env(CLOCK_SIGNOFF_RUNS) * layout final.def]] {
-    set candidate [file join [file dirname [file dirname $run_def]] parasitics $corner_name.spef]
-    if {[file isfile $candidate] && ![catch {exec cmp -s $run_def $layout}]
-        && [file mtime $candidate] > $spef_time} {
-        set spef $candidate
-        set spef_time [file mtime $candidate]
+if {$extraction eq "signoff"} {
+    set spef_time 0
+    set run_defs [glob -nocomplain [file join $::env(CLOCK_SIGNOFF_RUNS) * layout final.def]]
+    foreach run_def $run_defs {
+        set candidate [file join [file dirname [file dirname $run_def]] parasitics $corner_name.spef]
+        if {[file isfile $candidate] && ![catch {exec cmp -s $run_def $layout}]
+            && [file mtime $candidate] > $spef_time} {
+            set spef $candidate
+            set spef_time [file mtime $candidate]
+        }
+    }
+    if {$spef eq ""} {
+        puts "clock-report: FAIL no sign-off extraction: none of the [llength $run_defs] runs in\
+              $::env(CLOCK_SIGNOFF_RUNS) has layout/final.def equal to $layout and parasitics/$corner_name.spef"
+        exit 1
     }
 }
 
-# Read the routed layout in functional mode with propagated clocks
+# Read the layout in functional mode with propagated clocks
 puts "clock-report: $corner_name, layout $layout"
 foreach lib $libs {
     read_liberty $lib
@@ -53,16 +72,24 @@ read_lef $macro_lef
 read_def $layout
 set ::clock_tree_built 1
 read_sdc $::env(CLOCK_SDC)
-if {$spef ne ""} {
-    set parasitics "$spef (sign-off extraction of this layout)"
-    read_spef $spef
-} else {
-    set spef [file join $out_dir $corner_name.spef]
-    set parasitics "$spef (extracted here with the flow's rules, as no sign-off run matches this layout)"
-    source $rc_script
-    extract_parasitics -ext_model_file $rcx_rules
-    write_spef $spef
-    read_spef $spef
+switch $extraction {
+    signoff {
+        set parasitics "signoff, the sign-off extraction $spef"
+        read_spef $spef
+    }
+    flow {
+        set spef [file join $out_dir $corner_name.spef]
+        set parasitics "flow, extracted here with the flow's rules [file tail $rcx_rules] into $spef"
+        source $rc_script
+        extract_parasitics -ext_model_file $rcx_rules
+        write_spef $spef
+        read_spef $spef
+    }
+    placement {
+        set parasitics "placement, estimated here from the placement (estimate_parasitics -placement)"
+        source $rc_script
+        estimate_parasitics -placement
+    }
 }
 puts "clock-report: parasitics $parasitics"
 
@@ -209,20 +236,33 @@ if {[llength $unclocked]} {
 
 # Walk each tree from its port through buffers, clock gates and muxes to the clock pins
 # A pin's late arrival of the rising source edge is its insertion delay, taken from the pin's rise or, behind
-# an odd number of inverters, its fall.
+# an odd number of inverters, its fall. Each step adds the wire delay into a load pin and the delay of the cell
+# it passes, counted as buffer or gate, and the gate level counts the clock gates passed.
+proc arrival_of {pin inverted} {
+    get_property $pin [expr {$inverted ? "arrival_max_fall" : "arrival_max_rise"}]
+}
+proc slew_of {pin inverted} {
+    get_property $pin [expr {$inverted ? "slew_max_fall" : "slew_max_rise"}]
+}
 set tree_pins {}
+set tree_rows {}
+set sink_rows {}
 foreach name $clock_names {
     set clock [get_clocks $name]
     set port [lindex [get_property $clock sources] 0]
+    set port_pin [[sta::top_instance] find_pin [get_full_name $port]]
+    set port_delay [arrival_of $port_pin 0]
     set buffers($name) 0
     set gates($name) 0
+    set tree_buffers($name,0) {}
+    set tree_buffers($name,1) {}
     set reached {}
     set visited {}
-    set front [list [list $port 0 0]]
+    set front [list [list $port $port_delay 0 0 0 0.0 0.0 0.0 0 0 port]]
     while {[llength $front]} {
         set next {}
         foreach item $front {
-            lassign $item driver depth inverted
+            lassign $item driver driver_arrival depth inverted level wire buffer gate buffer_count gate_count parent
             foreach pin [loads $driver] {
                 if {![carries $pin $name]} {
                     continue
@@ -230,9 +270,13 @@ foreach name $clock_names {
                 dict set tree_pins [get_full_name $pin] $pin
                 set cell [get_cells -of_objects $pin]
                 set kind [cell_kind $cell]
+                set arrival [arrival_of $pin $inverted]
+                set wire_in [expr {$arrival - $driver_arrival}]
                 if {$kind eq "macro" || [get_property $pin is_register_clock]} {
-                    set arrival [get_property $pin [expr {$inverted ? "arrival_max_fall" : "arrival_max_rise"}]]
                     dict set reached [get_full_name $pin] [list $arrival $depth]
+                    lappend sink_rows [list $name [get_full_name $pin] [get_property $cell ref_name] $kind $arrival \
+                        [slew_of $pin $inverted] $level $depth $port_delay [expr {$wire + $wire_in}] $buffer $gate \
+                        $buffer_count $gate_count $parent $wire_in]
                     continue
                 }
                 set cell_name [get_full_name $cell]
@@ -247,12 +291,22 @@ foreach name $clock_names {
                         dict set tree_pins [get_full_name $output] $output
                         set flip [expr {$inverted ^ ($kind eq "buffer"
                             && [get_property [get_lib_cells [get_property $cell ref_name]] is_inverter])}]
-                        lappend next [list $output [expr {$depth + 1}] $flip]
+                        set output_arrival [arrival_of $output $flip]
+                        set delay [expr {$output_arrival - $arrival}]
+                        set is_buffer [expr {$kind eq "buffer"}]
+                        set fanout [llength [loads $output]]
+                        lappend tree_rows [list $name $cell_name [get_property $cell ref_name] $kind $level $parent \
+                            $wire_in $delay $output_arrival [slew_of $output $flip] $fanout]
+                        lappend next [list $output $output_arrival [expr {$depth + 1}] $flip \
+                            [expr {$level + !$is_buffer}] [expr {$wire + $wire_in}] \
+                            [expr {$buffer + ($is_buffer ? $delay : 0.0)}] [expr {$gate + ($is_buffer ? 0.0 : $delay)}] \
+                            [expr {$buffer_count + $is_buffer}] [expr {$gate_count + !$is_buffer}] $cell_name]
                         set passed 1
                     }
                 }
                 if {$passed && $kind eq "buffer"} {
                     incr buffers($name)
+                    lappend tree_buffers($name,[expr {$level > 0}]) $cell
                 } elseif {$passed} {
                     incr gates($name)
                 }
@@ -260,6 +314,7 @@ foreach name $clock_names {
         }
         set front $next
     }
+    set reached_all($name) $reached
 
     # Split the sinks into registers and memories
     set register_arrivals {}
@@ -307,50 +362,101 @@ foreach name $clock_names {
     }
 }
 
-# Compare each memory's clock with the clocks of the registers that take its read data
-# Capture registers are those whose D pin the read data reaches through wires and buffers alone.
+# Compare each memory's clock with the clocks of the registers at its inputs and outputs
+# The registers are the start points of the fan-in of every input but the clock and the end points of the
+# fan-out of the read data, through any logic. Delay cells in the fan-in are counted up to the registers.
+proc sink_arrival {pin} {
+    set pin_name [get_full_name $pin]
+    foreach name $::clock_names {
+        if {[dict exists $::reached_all($name) $pin_name]} {
+            return [lindex [dict get $::reached_all($name) $pin_name] 0]
+        }
+    }
+    return [get_property $pin arrival_max_rise]
+}
+proc register_clock_pin {cell} {
+    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+        if {[get_property $pin is_register_clock]} {
+            return $pin
+        }
+    }
+    return ""
+}
+set delay_cell_pattern {^sg13g2_(dlygate|dlyhold)}
 set memory_rows {}
+set memory_pairs {}
+set memory_delay_cells {}
 foreach macro [get_cells -hier -filter "ref_name == $macro_cell"] {
+    set memory [regsub {\.u_macro$} [get_full_name $macro] {}]
     set clock_pin [get_pins -of_objects $macro -filter "lib_pin_name == A_CLK"]
     set macro_arrival [get_property $clock_pin arrival_max_rise]
-    set captures {}
-    set front [get_pins -of_objects $macro -filter "lib_pin_name =~ A_DOUT*"]
-    while {[llength $front]} {
-        set next {}
-        foreach driver $front {
-            foreach pin [loads $driver] {
-                set cell [get_cells -of_objects $pin]
-                if {[cell_kind $cell] eq "buffer" && ![get_property [get_lib_cells [get_property $cell ref_name]] is_inverter]} {
-                    lappend next {*}[get_pins -of_objects $cell -filter "direction == output"]
-                } elseif {[get_property $pin lib_pin_name] eq "D"} {
-                    foreach register_pin [get_pins -of_objects $cell] {
-                        if {[get_property $register_pin is_register_clock]} {
-                            dict set captures [get_full_name $register_pin] [get_property $register_pin arrival_max_rise]
-                        }
-                    }
-                }
-            }
+    set inputs {}
+    foreach pin [get_pins -of_objects $macro -filter "direction == input"] {
+        if {[string match A_* [get_property $pin lib_pin_name]] && ![get_property $pin is_clock]
+            && [get_property $pin lib_pin_name] ne "A_CLK"} {
+            lappend inputs $pin
         }
-        set front $next
     }
-    set row [list [regsub {\.u_macro$} [get_full_name $macro] {}] $macro_arrival [dict size $captures]]
-    if {[dict size $captures]} {
-        set arrivals [dict values $captures]
-        set low [tcl::mathfunc::min {*}$arrivals]
-        set high [tcl::mathfunc::max {*}$arrivals]
-        lappend row $low $high [expr {$low - $macro_arrival}] [expr {$high - $macro_arrival}]
+    set row [list $memory $macro_arrival]
+    foreach side {in out} {
+        if {$side eq "in"} {
+            set ends [get_fanin -to $inputs -flat -startpoints_only]
+        } else {
+            set ends [get_fanout -from [get_pins -of_objects $macro -filter "lib_pin_name =~ A_DOUT*"] \
+                          -flat -endpoints_only]
+        }
+        set arrivals {}
+        set others 0
+        foreach end $ends {
+            if {[sta::object_type $end] ne "Pin"} {
+                incr others
+                continue
+            }
+            set cell [get_cells -of_objects $end]
+            if {[cell_kind $cell] eq "macro"} {
+                incr others
+                continue
+            }
+            set register_pin [expr {[get_property $end is_register_clock] ? $end : [register_clock_pin $cell]}]
+            if {$register_pin eq ""} {
+                incr others
+                continue
+            }
+            set register_name [get_full_name $register_pin]
+            if {[dict exists $arrivals $register_name]} {
+                continue
+            }
+            set arrival [sink_arrival $register_pin]
+            dict set arrivals $register_name $arrival
+            lappend memory_pairs [list $memory $side $register_name $arrival [expr {$arrival - $macro_arrival}]]
+        }
+        if {[dict size $arrivals]} {
+            set low [tcl::mathfunc::min {*}[dict values $arrivals]]
+            set high [tcl::mathfunc::max {*}[dict values $arrivals]]
+            lappend row [dict size $arrivals] $low $high [expr {$low - $macro_arrival}] [expr {$high - $macro_arrival}] $others
+        } else {
+            lappend row 0 "" "" "" "" $others
+        }
     }
+    set delay_cells 0
+    foreach cell [get_fanin -to $inputs -flat -only_cells] {
+        if {[regexp $delay_cell_pattern [get_property $cell ref_name]]} {
+            incr delay_cells
+            dict set memory_delay_cells [get_full_name $cell] 1
+        }
+    }
+    lappend row $delay_cells
     lappend memory_rows $row
 }
 set memory_rows [lsort -index 0 $memory_rows]
+set block_delay_cells 0
+foreach cell [get_cells -hier -filter "ref_name =~ sg13g2_dly*"] {
+    if {[regexp $delay_cell_pattern [get_property $cell ref_name]]} {
+        incr block_delay_cells
+    }
+}
 
-# Check the slew at every pin of both trees against its limit
-set worst_slew 0.0
-set worst_slew_pin ""
-set worst_slew_limit ""
-set least_margin ""
-set least_margin_pin ""
-set least_margin_limit ""
+# Check the slew at every pin of both trees against its Liberty limit
 set worst_sink_slew 0.0
 set worst_sink_pin ""
 set over {}
@@ -367,16 +473,6 @@ dict for {pin_name pin} $tree_pins {
         lappend unlimited $pin_name
         continue
     }
-    if {$slew > $worst_slew} {
-        set worst_slew $slew
-        set worst_slew_pin $pin_name
-        set worst_slew_limit $limit
-    }
-    if {$least_margin eq "" || $limit - $slew < $least_margin} {
-        set least_margin [expr {$limit - $slew}]
-        set least_margin_pin $pin_name
-        set least_margin_limit $limit
-    }
     if {$slew > $limit} {
         lappend over [format "%s %.3f ns over its limit %.3f ns" $pin_name $slew $limit]
     }
@@ -392,6 +488,52 @@ if {[llength $over]} {
         puts "clock-report: FAIL slew at $line"
     }
 }
+
+# Sum the power of the clk tree buffers before and behind the clock gates at the typical corner
+# The timer gives every clock net the activity of its clock, so the gated part is taken at full activity.
+if {$corner eq "typ"} {
+    set scene [sta::cmd_scene]
+    foreach part {0 1} {
+        set types {}
+        set power($part) {0.0 0.0 0.0 0.0}
+        foreach cell $tree_buffers(clk,$part) {
+            dict incr types [get_property $cell ref_name]
+            set power($part) [lmap sum $power($part) value [sta::instance_power $cell $scene] {
+                expr {$sum + $value}
+            }]
+        }
+        set buffer_types($part) [lsort -stride 2 -index 0 $types]
+    }
+    set free_running 0
+    foreach row $sink_rows {
+        lassign $row name pin_name cell_type kind arrival slew level
+        if {$name eq "clk" && $kind ne "macro" && $level == 0} {
+            incr free_running
+        }
+    }
+    set period [get_property [get_clocks clk] period]
+}
+
+# Write the sinks and tree cells for the tables by gate level, unit and lane
+set stream [open [file join $out_dir ${corner_name}_sinks.tsv] w]
+puts $stream [join {clock pin cell kind arrival slew gate_level levels port_delay wire_delay buffer_delay gate_delay
+    buffers gates driver wire_in} "\t"]
+foreach row $sink_rows {
+    puts $stream [join $row "\t"]
+}
+close $stream
+set stream [open [file join $out_dir ${corner_name}_tree.tsv] w]
+puts $stream [join {clock instance cell kind gate_level parent wire_in delay arrival slew fanout} "\t"]
+foreach row $tree_rows {
+    puts $stream [join $row "\t"]
+}
+close $stream
+set stream [open [file join $out_dir ${corner_name}_memory_registers.tsv] w]
+puts $stream [join {memory side register arrival offset} "\t"]
+foreach row $memory_pairs {
+    puts $stream [join $row "\t"]
+}
+close $stream
 
 # Write the table
 set lines {}
@@ -414,24 +556,56 @@ foreach name $clock_names {
         lappend lines "$name worst $check skew: $skew_pins($name,$check)"
     }
 }
+lappend lines "report_clock_skew gives only the worst path of each clock and check, so no further paths are listed."
 lappend lines ""
-lappend lines [format "%-30s %7s %9s %7s %7s %17s" memory A_CLK registers min max "register - A_CLK"]
+lappend lines "Memory clock offsets. The input registers start the fan-in of every input but A_CLK, and the output"
+lappend lines "registers end the fan-out of A_DOUT, through any logic (get_fanin and get_fanout, -flat). Offsets are"
+lappend lines "register arrival minus A_CLK arrival. Other counts ports and SRAMs at those ends, and delay counts the"
+lappend lines "cells sg13g2_dlygate* and sg13g2_dlyhold* in the fan-in of the inputs."
+lappend lines ""
+set heading [format "%-30s %7s | %5s %7s %7s %8s %8s %5s | %5s %7s %7s %8s %8s %5s | %5s" memory A_CLK \
+                 inputs min max early late other outputs min max early late other delay]
+lappend lines $heading
 foreach row $memory_rows {
-    if {[llength $row] == 3} {
-        lappend lines [format "%-30s %7.3f %9d %7s %7s %17s" {*}$row - - -]
-    } else {
-        lassign $row name arrival registers low high early late
-        lappend lines [format "%-30s %7.3f %9d %7.3f %7.3f %+8.3f %+8.3f" $name $arrival $registers $low $high $early $late]
+    set fields [list [lindex $row 0] [format %7.3f [lindex $row 1]]]
+    foreach start {2 8} {
+        lassign [lrange $row $start [expr {$start + 5}]] registers low high early late others
+        if {$registers} {
+            lappend fields [format "%5d %7.3f %7.3f %+8.3f %+8.3f %5d" $registers $low $high $early $late $others]
+        } else {
+            lappend fields [format "%5d %7s %7s %8s %8s %5d" 0 - - - - $others]
+        }
     }
+    lappend fields [format %5d [lindex $row end]]
+    lappend lines [format "%-30s %s | %s | %s | %s" {*}$fields]
 }
-lappend lines ""
-lappend lines [format "worst clock-pin slew %.3f ns at %s, limit %.3f ns" $worst_slew $worst_slew_pin $worst_slew_limit]
-lappend lines [format "worst register or memory clock-pin slew %.3f ns at %s" $worst_sink_slew $worst_sink_pin]
-lappend lines [format "least slew margin %.3f ns at %s, limit %.3f ns" $least_margin $least_margin_pin $least_margin_limit]
+lappend lines "[dict size $memory_delay_cells] delay cells in the fan-in of the memory inputs,\
+               $block_delay_cells in the block"
+if {$corner eq "typ"} {
+    lappend lines ""
+    lappend lines [format "Tree buffers of clk at %s and %.3f ns. The power is computed from the clock's activity in the" \
+                       $corner_name $period]
+    lappend lines "SDC, so the gated part is taken at full clock activity, an upper bound with every gate open."
+    lappend lines ""
+    lappend lines [format "%-36s %7s %9s %9s %9s %9s" part buffers "internal" "switching" leakage total]
+    foreach part {0 1} label {"before the gates (ungated)" "behind a gate, at full activity"} {
+        lappend lines [format "%-36s %7d %9.4f %9.4f %9.4f %9.4f mW" $label [llength $tree_buffers(clk,$part)] \
+                           {*}[lmap value $power($part) { expr {1e3 * $value} }]]
+    }
+    foreach part {0 1} label {ungated gated} {
+        lappend lines "$label buffers by cell: [join [lmap {type number} $buffer_types($part) { list $type $number }] {, }]"
+    }
+    lappend lines "$free_running registers of clk are free-running (gate level 0)"
+    lappend lines ""
+    lappend lines [format "worst register or memory clock-pin slew %.3f ns at %s, margin %.3f ns to 0.150 ns" \
+                       $worst_sink_slew $worst_sink_pin [expr {0.150 - $worst_sink_slew}]]
+    lappend lines "0.150 ns is sign-off's clock-pin slew limit at typical, and sign-off's clocks and electrical checks"
+    lappend lines "judge slew and fanout."
+}
 if {$tightened ne ""} {
     lappend lines "slew limits tightened to $tightened ns"
 }
-lappend lines "[llength $over] clock-tree pins over their slew limit, [llength $unclocked] register clock pins without a clock"
+lappend lines "[llength $over] clock-tree pins over their Liberty slew limit, [llength $unclocked] register clock pins without a clock"
 lappend lines [expr {$misses ? "clock-report $corner_name: FAIL" : "clock-report $corner_name: PASS"}]
 set report [open [file join $out_dir $corner_name.txt] w]
 puts $report [join $lines "\n"]
