@@ -29,6 +29,12 @@ set cts_mend_buffer sg13g2_buf_4
 # nets above the leaves are routed, and estimated, on Metal4 and Metal5 (0.63 and 0.68 ohm/um). The
 # one-lane block's tree meets its targets and keeps its layers.
 set clock_layers(spd) {Metal4 Metal5}
+# With the gates at their registers, each gate's enable cell follows it, and the buffers before the gates
+# are sized down wherever every sink below keeps its arrival within 10 ps and its slew within the
+# builder's aim, in the two-lane block only
+set enables_beside_gates(spd) 1
+set tree_power_bound(spd) 0.010
+set cts_power_slew 0.150
 # Each clock gate stands at the centre of its registers in both blocks (the one-lane block's record gave
 # +0.30 ns of setup at 6.66 ns from it), a master gate at the centre of the gates and registers below it
 set clock_gates_at_loads 1

@@ -81,8 +81,35 @@ if {[info exists clock_gates_at_loads] && $clock_gates_at_loads} {
         error "cts: clock gates still moving after $pass passes"
     }
     set moved [dict size $moved]
+
+    # Bring each gate's own enable cell beside it, where the block's settings ask for it
+    # The enable's last cell stays where placement left it, by its inputs, and in the two-lane block an
+    # sg13g2_nand4_1 then drove 400 um to its lane gate with a 1.4 ns slew (record 21). Only a cell of the
+    # gate's own module, which holds no register, is moved, and only where it drives nothing but the gate.
+    set enables 0
+    if {[info exists enables_beside_gates($top)]} {
+        foreach inst $gates {
+            set net [[$inst findITerm GATE] getNet]
+            set driver ""
+            set loads 0
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver [$iterm getInst]
+                } else {
+                    incr loads
+                }
+            }
+            set module [regsub {u_cell$} [$inst getName] {}]
+            if {$driver eq "" || $loads != 1 || [string first $module [$driver getName]] != 0} {
+                continue
+            }
+            lassign [$inst getLocation] x y
+            $driver setLocation $x $y
+            incr enables
+        }
+    }
     detailed_placement
-    puts "cts: placed $moved clock gates at the centre of their registers"
+    puts "cts: placed $moved clock gates at the centre of their registers and $enables enable cells beside them"
 }
 
 # Build the trees below clk and cfg_clk
@@ -267,6 +294,97 @@ foreach {lane driver} [lane_trunks] {
     replace_cell [get_cells [$driver getName]] $best
     puts [format "cts: lane %d trunk driver %s %s -> %s, latest of %d registers %.3f -> %.3f ns" \
               $lane [$driver getName] $cell $best [llength $pins] $first_late [latest_register $pins]]
+}
+
+# Take power out of the ungated tree where the block's settings ask for it
+# The builder balances the free-running sinks against the gated branches with chains of light buffers,
+# often of sg13g2_buf_8 or _16, and these clock in idle too. Each buffer before the gates takes the smallest
+# tree cell that leaves every sink below it within the set bound of its arrival in the built tree and
+# keeps its loads' slew within the builder's own limit, so the balance stays as built.
+proc clock_cone {inst} {
+    if {[info exists ::cone([$inst getName])]} {
+        return $::cone([$inst getName])
+    }
+    set sinks {}
+    foreach output [$inst getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+            continue
+        }
+        foreach iterm [[$output getNet] getITerms] {
+            set load [$iterm getInst]
+            if {$load eq $inst || ![$iterm isInputSignal]} {
+                continue
+            }
+            set master [$load getMaster]
+            if {[$master isBlock] || [$master isSequential]} {
+                lappend sinks [get_pins "[$load getName]/[[$iterm getMTerm] getName]"]
+            } else {
+                if {[$master getName] eq $::clock_gate_cell} {
+                    lappend sinks [get_pins "[$load getName]/[[$iterm getMTerm] getName]"]
+                }
+                lappend sinks {*}[clock_cone $load]
+            }
+        }
+    }
+    set ::cone([$inst getName]) $sinks
+    return $sinks
+}
+if {[info exists tree_power_bound($top)]} {
+    set bound $tree_power_bound($top)
+    estimate_parasitics -placement
+    set ungated {}
+    set front [list [[$block findBTerm clk] getNet]]
+    while {[llength $front]} {
+        set next {}
+        foreach net $front {
+            foreach iterm [$net getITerms] {
+                set load [$iterm getInst]
+                if {[$iterm isInputSignal] && [[$load getMaster] getName] in $cts_buffers} {
+                    lappend ungated $load
+                    lappend next [[$load findITerm X] getNet]
+                }
+            }
+        }
+        set front $next
+    }
+    set saved 0
+    foreach buffer [lreverse $ungated] {
+        set cell [[$buffer getMaster] getName]
+        set size [lsearch $cts_buffers $cell]
+        if {$size <= 0} {
+            continue
+        }
+        set sinks [clock_cone $buffer]
+        set before [lmap pin $sinks {get_property $pin arrival_max_rise}]
+        set slew_limit $cts_power_slew
+        foreach pin $sinks {
+            set slew [get_property $pin slew_max]
+            if {$slew > $slew_limit} {
+                set slew_limit $slew
+            }
+        }
+        set best $cell
+        foreach candidate [lrange $cts_buffers 0 [expr {$size - 1}]] {
+            replace_cell [get_cells [$buffer getName]] $candidate
+            set fits 1
+            foreach pin $sinks arrival $before {
+                if {abs([get_property $pin arrival_max_rise] - $arrival) > $bound
+                    || [get_property $pin slew_max] > $slew_limit} {
+                    set fits 0
+                    break
+                }
+            }
+            if {$fits} {
+                set best $candidate
+                break
+            }
+        }
+        replace_cell [get_cells [$buffer getName]] $best
+        if {$best ne $cell} {
+            incr saved
+        }
+    }
+    puts "cts: $saved of [llength $ungated] buffers before the gates took a smaller cell, sinks within $bound ns"
 }
 
 # Report the tree before repair
