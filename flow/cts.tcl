@@ -315,13 +315,11 @@ proc clock_cone {inst} {
             if {$load eq $inst || ![$iterm isInputSignal]} {
                 continue
             }
-            set master [$load getMaster]
-            if {[$master isBlock] || [$master isSequential]} {
+            set cell [[$load getMaster] getName]
+            if {$cell ni $::cts_buffers} {
                 lappend sinks [get_pins "[$load getName]/[[$iterm getMTerm] getName]"]
-            } else {
-                if {[$master getName] eq $::clock_gate_cell} {
-                    lappend sinks [get_pins "[$load getName]/[[$iterm getMTerm] getName]"]
-                }
+            }
+            if {$cell in $::cts_buffers || $cell eq $::clock_gate_cell} {
                 lappend sinks {*}[clock_cone $load]
             }
         }
