@@ -189,37 +189,22 @@ proc hang_memory_gates_on_trunk {} {
     puts "cts: hung $moved memory gates on their lane's trunk and took out $removed buffers behind them"
 
     # Keep each trunk within the library's fanout limit: where the tree builder left too many loads on it,
-    # a buffer takes over the memory gates. Where the block's settings ask for it, the memory gates get
-    # their buffer in any case, at their centre, so the trunk keeps the load the builder sized it for.
+    # a buffer takes over the memory gates
     foreach lane $lanes {
         set trunk [[[$block findInst "g_lane\\\[$lane\\\].u_lane.g_memory_clock\\\[0\\\].u_memory_gate.u_cell"] findITerm CLK] getNet]
         set loads [expr {[llength [$trunk getITerms]] - 1}]
-        set own [info exists ::memory_trunk_buffers($::top)]
-        if {$loads <= $::cts_cluster_size && !$own} {
+        if {$loads <= $::cts_cluster_size} {
             continue
         }
         set pins {}
-        set sum_x 0
-        set sum_y 0
         foreach iterm [$trunk getITerms] {
             if {[string match "*u_memory_gate*" [[$iterm getInst] getName]]} {
                 lappend pins [get_pins "[[$iterm getInst] getName]/CLK"]
-                lassign [[$iterm getInst] getLocation] x y
-                incr sum_x $x
-                incr sum_y $y
             }
         }
-        set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-        set centre [list [expr {$sum_x / [llength $pins] / double($dbu)}] [expr {$sum_y / [llength $pins] / double($dbu)}]]
-        if {$own} {
-            insert_buffer -load_pins $pins -buffer_cell $::cts_mend_buffer -buffer_name lane${lane}_memory_trunk \
-                -net_name lane${lane}_memory_trunk -location $centre
-            puts "cts: lane $lane's [llength $pins] memory gates get a buffer of their own on the trunk"
-        } else {
-            insert_buffer -load_pins $pins -buffer_cell $::cts_mend_buffer -buffer_name lane${lane}_memory_trunk \
-                -net_name lane${lane}_memory_trunk
-            puts "cts: lane $lane's trunk had $loads loads, so a buffer now drives its [llength $pins] memory gates"
-        }
+        insert_buffer -load_pins $pins -buffer_cell $::cts_mend_buffer -buffer_name lane${lane}_memory_trunk \
+            -net_name lane${lane}_memory_trunk
+        puts "cts: lane $lane's trunk had $loads loads, so a buffer now drives its [llength $pins] memory gates"
     }
 }
 hang_memory_gates_on_trunk
@@ -258,11 +243,10 @@ proc lane_trunks {} {
     set trunks {}
     foreach inst [$block getInsts] {
         set name [string map {\\ {}} [$inst getName]]
-        if {[regexp {^g_lane\[(\d+)\]\.u_lane\.u_lane_gate\.u_cell$} $name -> lane]} {
-            foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
-                set load [$iterm getInst]
-                if {[$iterm isInputSignal] && [[$load getMaster] getName] in $::cts_buffers} {
-                    lappend trunks $lane $load
+        if {[regexp {^g_lane\[(\d+)\]\.u_lane\.g_memory_clock\[0\]\.u_memory_gate\.u_cell$} $name -> lane]} {
+            foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    lappend trunks $lane [$iterm getInst]
                 }
             }
         }
@@ -280,36 +264,7 @@ proc latest_register {pins} {
     }
     return $latest
 }
-proc latest_memory_clock {pins} {
-    return [latest_register $pins]
-}
 set register_clock_pins [all_registers -clock_pins]
-foreach inst [$block getInsts] {
-    if {![regexp {^lane(\d+)_memory_trunk} [$inst getName] -> lane] || [[$inst getMaster] getName] ni $cts_buffers} {
-        continue
-    }
-    set pins {}
-    foreach pin $register_clock_pins {
-        if {[string match "g_lane\\\[$lane\\\].*/A_CLK" [get_full_name $pin]]} {
-            lappend pins $pin
-        }
-    }
-    set cell [[$inst getMaster] getName]
-    set best $cell
-    set best_late [latest_memory_clock $pins]
-    set first_late $best_late
-    foreach candidate $cts_buffers {
-        replace_cell [get_cells [$inst getName]] $candidate
-        set late [latest_memory_clock $pins]
-        if {$late < $best_late - 0.001} {
-            set best $candidate
-            set best_late $late
-        }
-    }
-    replace_cell [get_cells [$inst getName]] $best
-    puts [format "cts: lane %d memory buffer %s %s -> %s, latest of %d SRAM clocks %.3f -> %.3f ns" \
-              $lane [$inst getName] $cell $best [llength $pins] $first_late [latest_memory_clock $pins]]
-}
 foreach {lane driver} [lane_trunks] {
     set cell [[$driver getMaster] getName]
     if {$cell ni $cts_buffers} {
