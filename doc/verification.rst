@@ -1411,8 +1411,13 @@ The project's own checks
      - no shape on TopMetal2 in the GDS
      - a GDS with a TopMetal2 square added
    * - ``make clock-report``
-     - insertion delay, skew, SRAM clock pins against their capture registers, slew at every clock-tree pin
-     - a DEF with one tree buffer's output cut, and a tightened slew limit
+     - insertion delay and skew, register arrivals by gate level, unit and lane, where the latest branches
+       spend their delay, each SRAM's clock against the registers that drive its inputs and capture its
+       outputs with the hold delay cells on its inputs, the ungated tree's buffers and power at the typical
+       corner, slew at every clock-tree pin against its Liberty limit; the extraction it used is named, and
+       sign-off's is required unless another is asked for
+     - a DEF with one tree buffer's output cut, a tightened slew limit, and a folder of sign-off runs that
+       holds no extraction of the layout (``make clock-report-selftest``)
    * - ``make check-floorplan``
      - the core at the frozen outline and the die within the specification's area, keep-outs, pin sides, the
        south-edge order against the hub's list, macro orientations, chain balance, routing layers; it reports

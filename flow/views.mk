@@ -81,7 +81,8 @@ $(VIEWS_DIR)/$(TOP).gds: $(VIEW_FINAL)/$(TOP).gds
 # make signoff-150            the 150 MHz grade, signoff/$(BLOCK)_150.toml, on the same layout
 SIGNOFF_FLAGS ?=
 SIGNOFF_CHECKS := power power-selftest cell-count four-state four-state-selftest scan-shift scan-shift-selftest \
-    check-top-metal check-top-metal-selftest ir-drop clock-report check-floorplan check-floorplan-selftest \
+    check-top-metal check-top-metal-selftest ir-drop clock-report clock-report-selftest check-floorplan \
+    check-floorplan-selftest \
     mutant-replay mutant-replay-selftest spare-resets spare-resets-selftest gate-checks gate-checks-selftest
 GRADE_150_CHECKS := $(BUILD)/checks_150
 SIGNOFF_BLOCKS := spd spd_one_lane
