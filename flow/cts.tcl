@@ -296,6 +296,11 @@ foreach {lane driver} [lane_trunks] {
               $lane [$driver getName] $cell $best [llength $pins] $first_late [latest_register $pins]]
 }
 
+# Take power out of the ungated tree where the block's settings ask for it
+# The builder balances the free-running sinks against the gated branches with chains of light buffers,
+# often of sg13g2_buf_8 or _16, and these clock in idle too. Each buffer before the gates takes the smallest
+# tree cell that leaves every sink below it within the set bound of its arrival in the built tree and
+# keeps its loads' slew within the builder's own limit, so the balance stays as built.
 proc clock_cone {inst} {
     if {[info exists ::cone([$inst getName])]} {
         return $::cone([$inst getName])
@@ -322,123 +327,6 @@ proc clock_cone {inst} {
     set ::cone([$inst getName]) $sinks
     return $sinks
 }
-# Shorten the latest branches where the block's settings ask for it
-# The builder balanced the tree before the memory gates were hung and the trunk drivers resized, so the
-# lanes now come later than it planned, behind the delay buffers it had put ahead of their gates. While
-# the latest register's path holds a buffer that drives a single load close by, and taking it out leaves
-# every register below it at least the set margin above the earliest register, the buffer is taken out.
-proc clock_path {pin} {
-    set block [ord::get_db_block]
-    set inst [$block findInst [string map {[ \\[ ] \\]} [get_full_name [get_cells -of_objects $pin]]]]
-    set iterm [$inst findITerm [get_property $pin lib_pin_name]]
-    set path {}
-    while {$iterm ne "NULL"} {
-        set driver ""
-        foreach candidate [[$iterm getNet] getITerms] {
-            if {[$candidate isOutputSignal]} {
-                set driver [$candidate getInst]
-            }
-        }
-        if {$driver eq ""} {
-            break
-        }
-        lappend path $driver
-        set iterm [$driver findITerm [expr {[[$driver getMaster] getName] eq $::clock_gate_cell ? "CLK" : "A"}]]
-    }
-    return $path
-}
-proc register_arrivals {} {
-    set arrivals {}
-    foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
-        if {[get_property [get_cells -of_objects $pin] ref_name] ne $::macro_cell} {
-            lappend arrivals [get_property $pin arrival_max_rise] $pin
-        }
-    }
-    return $arrivals
-}
-if {[info exists shorten_margin($top)]} {
-    set removed 0
-    for {set round 1} {$round <= 60} {incr round} {
-        estimate_parasitics -placement
-        array unset ::cone
-        set earliest ""
-        set latest ""
-        foreach {arrival pin} [register_arrivals] {
-            if {$earliest eq "" || $arrival < $earliest} {
-                set earliest $arrival
-            }
-            if {$latest eq "" || $arrival > [lindex $latest 0]} {
-                set latest [list $arrival $pin]
-            }
-        }
-        set taken ""
-        foreach buffer [lreverse [clock_path [lindex $latest 1]]] {
-            set name [$buffer getName]
-            if {![string match clkbuf_* $name] || [[$buffer getMaster] getName] ni $cts_buffers} {
-                continue
-            }
-            set output [[$buffer findITerm X] getNet]
-            set loads {}
-            foreach iterm [$output getITerms] {
-                if {[$iterm getInst] ne $buffer} {
-                    lappend loads $iterm
-                }
-            }
-            if {[llength $loads] != 1} {
-                continue
-            }
-            set load [[lindex $loads 0] getInst]
-            lassign [$buffer getLocation] bx by
-            lassign [$load getLocation] lx ly
-            set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-            if {abs($bx - $lx) + abs($by - $ly) > $shorten_reach * $dbu} {
-                continue
-            }
-            set delay [expr {[get_property [get_pins $name/X] arrival_max_rise] - [get_property [get_pins $name/A] arrival_max_rise]}]
-            set cone_earliest ""
-            foreach pin [clock_cone $buffer] {
-                if {[get_property [get_cells -of_objects $pin] ref_name] in [list $macro_cell $clock_gate_cell]} {
-                    continue
-                }
-                set arrival [get_property $pin arrival_max_rise]
-                if {$cone_earliest eq "" || $arrival < $cone_earliest} {
-                    set cone_earliest $arrival
-                }
-            }
-            if {$cone_earliest ne "" && $cone_earliest - $delay >= $earliest + $shorten_margin($top)} {
-                set taken $buffer
-                break
-            }
-        }
-        if {$taken eq ""} {
-            break
-        }
-        set input [[$taken findITerm A] getNet]
-        set output [[$taken findITerm X] getNet]
-        foreach iterm [$output getITerms] {
-            if {[$iterm getInst] ne $taken} {
-                $iterm disconnect
-                $iterm connect $input
-            }
-        }
-        puts [format "cts: latest register %.3f ns, earliest %.3f ns: took out %s" [lindex $latest 0] $earliest [$taken getName]]
-        odb::dbInst_destroy $taken
-        odb::dbNet_destroy $output
-        incr removed
-    }
-    estimate_parasitics -placement
-    array unset ::cone
-    set arrivals [register_arrivals]
-    set values [lmap {arrival pin} $arrivals {set arrival}]
-    puts [format "cts: took out %d buffers from the latest branches, registers now %.3f to %.3f ns" $removed \
-              [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
-}
-
-# Take power out of the ungated tree where the block's settings ask for it
-# The builder balances the free-running sinks against the gated branches with chains of light buffers,
-# often of sg13g2_buf_8 or _16, and these clock in idle too. Each buffer before the gates takes the smallest
-# tree cell that leaves every sink below it within the set bound of its arrival in the built tree and
-# keeps its loads' slew within the builder's own limit, so the balance stays as built.
 if {[info exists tree_power_bound($top)]} {
     set bound $tree_power_bound($top)
     estimate_parasitics -placement
