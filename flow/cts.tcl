@@ -298,9 +298,10 @@ foreach {lane driver} [lane_trunks] {
 
 # Take power out of the ungated tree where the block's settings ask for it
 # The builder balances the free-running sinks against the gated branches with chains of light buffers,
-# often of sg13g2_buf_8 or _16, and these clock in idle too. Each buffer before the gates takes the smallest
-# tree cell that leaves every sink below it within the set bound of its arrival in the built tree and
-# keeps its loads' slew within the builder's own limit, so the balance stays as built.
+# often of sg13g2_buf_8 or _16, and these clock in idle too. Each such buffer before the gates, driving a
+# single load close by, takes the smallest tree cell that leaves every sink below it within the set bound
+# of its arrival in the built tree and keeps its loads' slew within the builder's own limit. Buffers on
+# longer nets keep their cells, since routing changes the estimate of their wires the most.
 proc clock_cone {inst} {
     if {[info exists ::cone([$inst getName])]} {
         return $::cone([$inst getName])
@@ -327,6 +328,20 @@ proc clock_cone {inst} {
     set ::cone([$inst getName]) $sinks
     return $sinks
 }
+proc single_near_load {buffer} {
+    set loads {}
+    foreach iterm [[[$buffer findITerm X] getNet] getITerms] {
+        if {[$iterm getInst] ne $buffer} {
+            lappend loads [$iterm getInst]
+        }
+    }
+    if {[llength $loads] != 1} {
+        return 0
+    }
+    lassign [$buffer getLocation] bx by
+    lassign [[lindex $loads 0] getLocation] lx ly
+    return [expr {abs($bx - $lx) + abs($by - $ly) <= $::tree_power_reach * [[ord::get_db_tech] getDbUnitsPerMicron]}]
+}
 if {[info exists tree_power_bound($top)]} {
     set bound $tree_power_bound($top)
     estimate_parasitics -placement
@@ -349,7 +364,7 @@ if {[info exists tree_power_bound($top)]} {
     foreach buffer [lreverse $ungated] {
         set cell [[$buffer getMaster] getName]
         set size [lsearch $cts_buffers $cell]
-        if {$size <= 0} {
+        if {$size <= 0 || ![single_near_load $buffer]} {
             continue
         }
         set sinks [clock_cone $buffer]
