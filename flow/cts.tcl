@@ -85,7 +85,8 @@ if {[info exists clock_gates_at_loads] && $clock_gates_at_loads} {
     # Bring each gate's own enable cell beside it, where the block's settings ask for it
     # The enable's last cell stays where placement left it, by its inputs, and in the two-lane block an
     # sg13g2_nand4_1 then drove 400 um to its lane gate with a 1.4 ns slew (record 21). Only a cell of the
-    # gate's own module, which holds no register, is moved, and only where it drives nothing but the gate.
+    # gate's own module, which holds no register, is moved, only where it drives nothing but the gate, and
+    # only from farther than the set reach, so that the placement around the other gates stays as it is.
     set enables 0
     if {[info exists enables_beside_gates($top)]} {
         foreach inst $gates {
@@ -104,6 +105,10 @@ if {[info exists clock_gates_at_loads] && $clock_gates_at_loads} {
                 continue
             }
             lassign [$inst getLocation] x y
+            lassign [$driver getLocation] driver_x driver_y
+            if {abs($x - $driver_x) + abs($y - $driver_y) <= $enable_reach * [$block getDbUnitsPerMicron]} {
+                continue
+            }
             $driver setLocation $x $y
             incr enables
         }
@@ -298,10 +303,9 @@ foreach {lane driver} [lane_trunks] {
 
 # Take power out of the ungated tree where the block's settings ask for it
 # The builder balances the free-running sinks against the gated branches with chains of light buffers,
-# often of sg13g2_buf_8 or _16, and these clock in idle too. Each such buffer before the gates, driving a
-# single load close by, takes the smallest tree cell that leaves every sink below it within the set bound
-# of its arrival in the built tree and keeps its loads' slew within the builder's own limit. Buffers on
-# longer nets keep their cells, since routing changes the estimate of their wires the most.
+# often of sg13g2_buf_8 or _16, and these clock in idle too. Each buffer before the gates takes the smallest
+# tree cell that leaves every sink below it within the set bound of its arrival in the built tree and
+# keeps its loads' slew within the builder's own limit, so the balance stays as built.
 proc clock_cone {inst} {
     if {[info exists ::cone([$inst getName])]} {
         return $::cone([$inst getName])
@@ -328,20 +332,6 @@ proc clock_cone {inst} {
     set ::cone([$inst getName]) $sinks
     return $sinks
 }
-proc single_near_load {buffer} {
-    set loads {}
-    foreach iterm [[[$buffer findITerm X] getNet] getITerms] {
-        if {[$iterm getInst] ne $buffer} {
-            lappend loads [$iterm getInst]
-        }
-    }
-    if {[llength $loads] != 1} {
-        return 0
-    }
-    lassign [$buffer getLocation] bx by
-    lassign [[lindex $loads 0] getLocation] lx ly
-    return [expr {abs($bx - $lx) + abs($by - $ly) <= $::tree_power_reach * [[ord::get_db_tech] getDbUnitsPerMicron]}]
-}
 if {[info exists tree_power_bound($top)]} {
     set bound $tree_power_bound($top)
     estimate_parasitics -placement
@@ -364,7 +354,7 @@ if {[info exists tree_power_bound($top)]} {
     foreach buffer [lreverse $ungated] {
         set cell [[$buffer getMaster] getName]
         set size [lsearch $cts_buffers $cell]
-        if {$size <= 0 || ![single_near_load $buffer]} {
+        if {$size <= 0} {
             continue
         }
         set sinks [clock_cone $buffer]
