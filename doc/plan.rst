@@ -718,11 +718,13 @@ leaf that meets all three limits.
      - 105 / 143
      - 81 / 100
 
-The spread reaches 37.5 ps at D = 228 um, so the cluster diameter is set to 220 um. The smallest leaf
-that holds the slew there is ``sg13g2_buf_8``, with 93 ps at the farthest sink at the typical corner and
-130 ps at the slow corner. ``sg13g2_buf_4`` passes only up to about 165 um, and ``sg13g2_buf_2`` exceeds
-the slew limit at every diameter. The leaf cell is named to the tree builder with
-``-sink_clustering_buffer``.
+``sg13g2_buf_2`` exceeds the slew limit at every diameter, and ``sg13g2_buf_4`` holds it up to about
+165 um. The derivation takes the smallest leaf that holds the slew first, and then the widest cluster at
+which it still does, so the diameter is 160 um with ``sg13g2_buf_4`` leaves. The spread there is about
+21 ps, well inside the 37.5 ps share, which is reached only at D = 228 um. A first derivation took the
+widest cluster within the share (220 um) with the ``sg13g2_buf_8`` leaves that it needs, and raised the
+tree's power by 1.5 mW at two lanes (design review, E-4). The leaf cell is named to the tree builder
+with ``-sink_clustering_buffer``.
 
 .. list-table::
    :header-rows: 1
@@ -732,16 +734,54 @@ the slew limit at every diameter. The leaf cell is named to the tree builder wit
    * - ``cts_cluster_size``
      - 8
    * - ``cts_cluster_diameter``
-     - 220 um
+     - 160 um
    * - leaf cell
-     - ``sg13g2_buf_8``
+     - ``sg13g2_buf_4``
 
 A timing run on the same cluster of 220 um (the kit's tables, the wire as above) gave 92 ps and 123 ps at
 the farthest sink and a spread of 28 ps, so the model's bound is about 25% high on the spread and 1 to
 7 ps high on the slew.
 
 If the builder measures a cluster's diameter corner to corner rather than as the side of the square,
-220 um gives about a third of the spread above (11.6 ps).
+the spread at 160 um is about a third of the figure above.
+
+Clock tree balance
+~~~~~~~~~~~~~~~~~~
+
+The tree builder balances every branch of ``clk`` against the deepest one, the branches behind one, two or
+three clock gates and the 237 free-running registers alike (spare flops, synchronizers, gate enables). It
+delays an early branch with a chain of buffers of one load each. After the builder, the flow makes changes
+that it cannot see. Each lane's memory gates are hung on the lane's trunk, so that the SRAMs are clocked
+early (Clock gating), and the clock gates already stand at their registers' centre. The steps below keep
+the tree balanced after these changes. ``make clock-report`` measures the result on sign-off's extraction:
+arrivals by gate level, unit and lane, the delay of the latest branches by wire, buffers and gates, each
+SRAM's clock against the registers at its inputs and outputs, and the ungated tree's buffers and power.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Blocks
+     - Why
+   * - size each lane trunk's driver for the lane's latest register, from the tree cells
+     - both
+     - the memory gates load the trunk with wire to both SRAM columns of the lane; in release 1.5 the
+       two-lane block's lane 0 trunk stayed an ``sg13g2_buf_2`` with a 0.73 ns slew
+   * - route the tree's nets above the leaves on Metal4 and Metal5, and estimate them there
+     - ``spd``
+     - the lane engines lie up to 2 mm from the clock pin, and on Metal2 and Metal3 the wire set the
+       tree's depth
+   * - move each gate's enable cell beside the gate where it stands more than 100 um away
+     - ``spd``
+     - a lane gate's ``sg13g2_nand4_1`` drove 400 um of wire, and the gating check from the reset
+       synchronizer had the worst setup slack
+   * - size down every buffer before the gates whose sinks all keep their arrival within 10 ps and their
+       slew within 150 ps
+     - ``spd``
+     - the builder's delay chains before the gates clock in idle too
+
+The one-lane block takes only the first step, and it keeps its trunk driver, an ``sg13g2_buf_16``
+already, so its layout is release 1.5's byte for byte. Its tree met the targets there (runs/, record 21).
 
 Resets
 ------
