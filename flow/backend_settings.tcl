@@ -33,7 +33,6 @@ set clock_layers(spd) {Metal4 Metal5}
 # are sized down wherever every sink below keeps its arrival within 10 ps and its slew within the
 # builder's aim, in the two-lane block only
 set enables_beside_gates(spd) 1
-set enable_reach 100
 set tree_power_bound(spd) 0.010
 set cts_power_slew 0.150
 # Each clock gate stands at the centre of its registers in both blocks (the one-lane block's record gave

@@ -82,8 +82,34 @@ if {[info exists clock_gates_at_loads] && $clock_gates_at_loads} {
     }
     set moved [dict size $moved]
 
+    # Bring each gate's own enable cell beside it, where the block's settings ask for it
+    # The enable's last cell stays where placement left it, by its inputs, and in the two-lane block an
+    # sg13g2_nand4_1 then drove 400 um to its lane gate with a 1.4 ns slew (record 21). Only a cell of the
+    # gate's own module, which holds no register, is moved, and only where it drives nothing but the gate.
+    set enables 0
+    if {[info exists enables_beside_gates($top)]} {
+        foreach inst $gates {
+            set net [[$inst findITerm GATE] getNet]
+            set driver ""
+            set loads 0
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver [$iterm getInst]
+                } else {
+                    incr loads
+                }
+            }
+            set module [regsub {u_cell$} [$inst getName] {}]
+            if {$driver eq "" || $loads != 1 || [string first $module [$driver getName]] != 0} {
+                continue
+            }
+            lassign [$inst getLocation] x y
+            $driver setLocation $x $y
+            incr enables
+        }
+    }
     detailed_placement
-    puts "cts: placed $moved clock gates at the centre of their registers"
+    puts "cts: placed $moved clock gates at the centre of their registers and $enables enable cells beside them"
 }
 
 # Build the trees below clk and cfg_clk
@@ -275,43 +301,6 @@ foreach {lane driver} [lane_trunks] {
 # often of sg13g2_buf_8 or _16, and these clock in idle too. Each buffer before the gates takes the smallest
 # tree cell that leaves every sink below it within the set bound of its arrival in the built tree and
 # keeps its loads' slew within the builder's own limit, so the balance stays as built.
-# Bring each gate's own enable cell beside it, where the block's settings ask for it
-# The enable's last cell stays where placement left it, by its inputs, and in the two-lane block an
-# sg13g2_nand4_1 then drove 400 um to its lane gate with a 1.4 ns slew (record 21). Only a cell of the
-# gate's own module, which holds no register, is moved, only where it drives nothing but the gate and
-# stands farther than the set reach. The cells move after the tree is built, since the builder's tree
-# changed by up to 0.17 ns in latency with the placement around the gates (record 21).
-if {[info exists enables_beside_gates($top)]} {
-    set enables 0
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] ne $clock_gate_cell} {
-            continue
-        }
-        set driver ""
-        set loads 0
-        foreach iterm [[[$inst findITerm GATE] getNet] getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver [$iterm getInst]
-            } else {
-                incr loads
-            }
-        }
-        set module [regsub {u_cell$} [$inst getName] {}]
-        if {$driver eq "" || $loads != 1 || [string first $module [$driver getName]] != 0} {
-            continue
-        }
-        lassign [$inst getLocation] x y
-        lassign [$driver getLocation] driver_x driver_y
-        if {abs($x - $driver_x) + abs($y - $driver_y) <= $enable_reach * [$block getDbUnitsPerMicron]} {
-            continue
-        }
-        $driver setLocation $x $y
-        incr enables
-    }
-    detailed_placement
-    puts "cts: moved $enables enable cells beside their gates"
-}
-
 proc clock_cone {inst} {
     if {[info exists ::cone([$inst getName])]} {
         return $::cone([$inst getName])
