@@ -650,3 +650,88 @@ record 19 in runs/.
        which the one-lane block has and the two-lane block switches off, would remove about 0.9 mW of idle
        flops; they were left off at two lanes, as in release 1.4, for lack of time to verify them there.
      - Record 19, trials A to F; record 20
+
+Clock tree balance findings
+---------------------------
+
+The plan for release 1.6 (the clock trees balanced across the gate levels) was reviewed by reading before
+the work, against the requirements, release 1.5's flow, the clock report and records 17 to 20 (K-1 to
+K-5). The other findings came from the work's own runs (T), record 21 in runs/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 30 30
+
+   * - ID
+     - Finding
+     - Fix
+     - Shown by
+   * - K-1
+     - The one-lane targets sat on release 1.5's own figures, and both blocks share the tree settings, so a
+       fix aimed at two lanes would rebuild the one-lane block too.
+     - The one-lane block keeps release 1.5's layout unless the cause is found there too. The steps that
+       the cause at two lanes needs are set for the two-lane block alone, and the trunk sizing keeps the
+       one-lane block's ``sg13g2_buf_16``.
+     - The one-lane routed DEF's hash against release 1.5's
+   * - K-2
+     - Release 1.4's figures came from the flow's extraction, and the clock report fell back to it
+       without a sign-off run on the same DEF.
+     - ``make clock-report`` takes sign-off's extraction unless ``CLOCK_EXTRACTION`` asks for another,
+       names it, and fails without it. Release 1.4 and 1.5 were measured again on it.
+     - ``make clock-report-selftest``; the parasitics line of every report in record 21
+   * - K-3
+     - Shortening the lanes' branches moves the SRAMs' input registers but not the SRAMs, so hold into the
+       SRAMs could need repair again.
+     - The clock report gives each SRAM's clock against its input and output registers and counts the
+       delay cells on its inputs.
+     - Record 21's memory figures; trial D was rejected on them
+   * - K-4
+     - Balancing by delaying the free-running sinks adds buffers that idle never stops.
+     - The spread is met by sizing the trunk drivers and routing the upper nets on Metal4 and Metal5, and the
+       ungated buffers are sized down where every sink keeps its arrival.
+     - The ungated tree's buffers and power in record 21; the project's idle power
+   * - K-5
+     - The clock report judged slew against the slow library's limit, which no clock pin nears.
+     - The report gives the typical corner's worst clock-pin slew against sign-off's 150 ps and names
+       sign-off's ``clocks`` and ``electrical`` checks as the judges.
+     - Sign-off ``clocks`` and ``electrical`` on every routed trial and in the release run
+   * - T-1
+     - The memory gates hung on each lane trunk after the tree add wire to both SRAM columns, and the
+       builder had sized the trunk's driver for its own branch. Lane 0's ``sg13g2_buf_2`` drove 0.229 pF
+       with a 0.73 ns slew, and every register behind it came up to 0.6 ns late. The third gate level
+       was not the cause: the registers behind three gates spread over 0.087 ns.
+     - Each trunk's driver takes the tree cell that gives the lane's latest register the earliest clock.
+     - Record 21, release 1.5's table by gate level and trials A and B
+   * - T-2
+     - With the gates at their registers' centre, a gate's enable cell stays by its inputs. A lane gate's
+       ``sg13g2_nand4_1`` drove 77 fF of wire with a 1.41 ns slew and gave the worst setup at 6.66 ns, from
+       the reset synchronizer, once the tree's upper nets ran on Metal4 and Metal5.
+     - Each enable cell that drives only its gate moves beside it with the gate, before the tree.
+     - Record 21, trials B and C
+   * - T-3
+     - The builder's tree moves by up to 0.17 ns of latency with small changes of the placement around
+       the gates, such as the moved enable cells. Trial C's tree came out 0.056 ns later than B's, and its
+       latest arrival (2.746 ns) and spread (0.468 ns) miss their targets by about that much.
+     - Open. Moving the enable cells after the tree kept B's tree (trial J, latest 2.690 ns), but its
+       spread (0.454 ns), setup at 6.66 ns (+0.121 ns) and ungated tree (2.049 mW) missed instead, so
+       release 1.6 takes trial C.
+     - Record 21, trials C, H, I and J
+   * - T-4
+     - A buffer of their own for the memory gates unloads the trunk, but clocks the SRAMs later, and hold
+       repair then put 384 delay cells on their inputs against 337.
+     - Not taken. The memory gates stay on the trunk.
+     - Record 21, trial D
+   * - T-5
+     - Routing the upper nets on Metal4 and Metal5 makes the free-running branches faster, and the builder
+       balances them with larger buffers: the ungated tree rose from 2.026 to 2.241 mW.
+     - The buffers before the gates are sized down where every sink below keeps its arrival within 10 ps
+       and its slew within 150 ps. The ungated tree came to 1.825 mW and idle power at 6.66 ns to 3.661 mW,
+       below release 1.4's 3.814 mW, which closes E-7.
+     - Record 21, trials B, C and J; the project's idle power
+   * - T-6
+     - With the first trunk sizing, the repair after the tree moved the first buffer behind four SRAM
+       outputs far toward its loads, and sign-off's ``electrical`` check failed on their load (up to 91 fF
+       against 64 fF).
+     - No step of the flow prevents it. It did not come back in trials B to J, and sign-off's
+       ``electrical`` check judges it in every release run.
+     - Sign-off ``electrical`` in record 21, trials A to J

@@ -771,7 +771,7 @@ SRAM's clock against the registers at its inputs and outputs, and the ungated tr
      - ``spd``
      - the lane engines lie up to 2 mm from the clock pin, and on Metal2 and Metal3 the wire set the
        tree's depth
-   * - move each gate's enable cell beside the gate where it stands more than 100 um away
+   * - move each gate's enable cell beside the gate, with the gate, before the tree
      - ``spd``
      - a lane gate's ``sg13g2_nand4_1`` drove 400 um of wire, and the gating check from the reset
        synchronizer had the worst setup slack
@@ -781,7 +781,13 @@ SRAM's clock against the registers at its inputs and outputs, and the ungated tr
      - the builder's delay chains before the gates clock in idle too
 
 The one-lane block takes only the first step, and it keeps its trunk driver, an ``sg13g2_buf_16``
-already, so its layout is release 1.5's byte for byte. Its tree met the targets there (runs/, record 21).
+already, so its layout is release 1.5's byte for byte. Its registers spread over 0.445 ns, with the latest
+at 2.522 ns (runs/, record 21).
+
+In the two-lane block the steps took the spread from 0.892 to 0.468 ns and the latest arrival from 3.326 to
+2.746 ns, against targets of 0.45 and 2.7 ns, with the ungated tree at 1.825 mW against release 1.4's
+1.974 mW. The builder's latency moves by up to 0.17 ns with the placement around the gates (design review,
+T-3), which is as much as the margins that are missing.
 
 Resets
 ------

@@ -233,3 +233,17 @@ record says otherwise, with ``clk`` at 7.52 ns up to record 08 and at 6.66 ns fr
      - not recorded
      - 0
      - 955,133 (two-lane), 528,698 (one-lane)
+   * - 21_balanced_clock_trees
+     - 7fbba74
+     - GDS (ten trials of the two-lane tree, figures on sign-off's extraction)
+     - +0.162 / +1.022 (trial C, chosen)
+     - 0
+     - +0.094
+     - 27 tracks on 27 edges over derated capacity, none short of tracks (trial C)
+     - not run
+     - 947,015 (two-lane, trial C)
+
+``signoff.csv`` holds the figures that sign-off's ``--record`` runs wrote, one row a figure of a
+configuration, and the ``record`` check of a release run compares with it. The rows of ``spd_eco`` and
+``spd_150_eco`` are release 1.2's, from the configurations of its metal-only change (records 12 and 13).
+They are stale: the ECO stage has not been run on a later base, so nothing renewed them.

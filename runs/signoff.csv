@@ -2,35 +2,35 @@ name,figure,value
 spd,bench_frame_cycles,4898
 spd,bench_window_from_ns,7714.1
 spd,bench_window_to_ns,254108
-spd,cell_area_um2,955133
+spd,cell_area_um2,947015
 spd,core_area_um2,2.9635e+06
 spd,die_area_um2,3.04078e+06
 spd,excepted_endpoints,348
 spd,exceptions,24
-spd,hold_slack_ns,0.086445
+spd,hold_slack_ns,0.093949
 spd,max_delays_ns,7.52
 spd,period_ns,7.52
-spd,power_mw,32.3626
-spd,setup_slack_ns,0.965787
+spd,power_mw,32.0181
+spd,setup_slack_ns,1.02175
 spd,synth_cells,50055
 spd,timed_endpoints,67620
-spd,wire_length_um,4.27367e+06
+spd,wire_length_um,4.28457e+06
 spd_150,bench_frame_cycles,4898
 spd_150,bench_window_from_ns,7154.1
 spd_150,bench_window_to_ns,225374
-spd_150,cell_area_um2,955133
+spd_150,cell_area_um2,947015
 spd_150,core_area_um2,2.9635e+06
 spd_150,die_area_um2,3.04078e+06
 spd_150,excepted_endpoints,348
 spd_150,exceptions,24
-spd_150,hold_slack_ns,0.086445
+spd_150,hold_slack_ns,0.093949
 spd_150,max_delays_ns,6.66
 spd_150,period_ns,6.66
-spd_150,power_mw,36.476
-spd_150,setup_slack_ns,0.105786
+spd_150,power_mw,36.0874
+spd_150,setup_slack_ns,0.161755
 spd_150,synth_cells,50055
 spd_150,timed_endpoints,67620
-spd_150,wire_length_um,4.27367e+06
+spd_150,wire_length_um,4.28457e+06
 spd_150_eco,bench_frame_cycles,4898
 spd_150_eco,bench_window_from_ns,7154.1
 spd_150_eco,bench_window_to_ns,225374
