@@ -24,6 +24,12 @@ rebuilds the clock tree behind the gates, which lowers the workload power by 12%
 15% on the one-lane block. The clock tree's insertion delay grew (runs/, record 20), and the views carry
 it. Its hand-off figures are in record 20.
 
+Release 1.6 rebuilds the two-lane block's clock tree from the same RTL, with the same outline, pins,
+supply straps and constraints. Its registers' clock arrivals at the slow corner fell from 2.434 to
+3.326 ns to 2.277 to 2.746 ns, and its views carry the new tree, so a top level that balanced its own
+clock against release 1.5's views must take the new ones. The one-lane block is release 1.5's layout byte
+for byte. The hand-off figures are in record 22.
+
 Every figure below comes from the sign-off and hand-off runs of release 1.1 (runs/, record 10), made on the
 layout built for the 150 MHz grade at commit ``bfe2a52``, unless a row says otherwise. The outline, the pins,
 the supply straps and the constraints are unchanged since, and the timing and power figures of later

@@ -1524,3 +1524,16 @@ back-pressure on the record port, which the bench does not judge. The frame coun
 and caught by ``make long-sim`` on hand-written copies, not by the sign-off command's own mutants. The long
 average and the netlist watch stay out of CI for time. The watch's unit, multiplier and transform rules bind to RTL modules
 and do not run on netlists.
+
+Release 1.6 checks
+------------------
+
+Release 1.6 changes the two-lane block's clock tree and no RTL, bench or case, so the locked bench, the
+watch, the draws and the long average stand as in release 1.5. The clock report is the check that changed.
+On a layout it needs the parasitics of a sign-off run on exactly that DEF, and without them it stops at
+each corner with a message that names the runs it searched (``make clock-report-selftest``, run on trial
+C's layout and in the release run). Asked for ``CLOCK_EXTRACTION=flow`` or ``placement`` it extracts or
+estimates the parasitics itself and says so on its parasitics line, and record 21 uses neither for a
+figure. The report fails where a register of ``clk`` is not reached by its tree walk, where a
+register's delays by wire, buffer and gate do not add up to its arrival, or where an instance matches no
+unit rule of ``scripts/power_breakdown.py``. The last two were not seen to fail on a bad input.
