@@ -146,8 +146,8 @@ The memory gates stand at the two SRAM columns of the lane, 900 um apart, so the
 drove 0.229 pF with a 0.73 ns slew, and the buffer after it lost another 0.2 ns to that edge. Lane 1's
 trunk was an ``sg13g2_buf_4`` with a 0.36 ns slew. Before the memory gates were hung, the builder's own
 report gave the tree 2.257 to 2.441 ns and a skew of 184 ps on the flow's estimate. The cause is the
-load added after the builder, not the third gate level. Release 1.5's release note put the growth down
-to the added level, which the level table above contradicts.
+load added after the builder, not the third gate level, to which the growth had been put down. The level
+table above contradicts that.
 
 Each figure of the job points to one cause:
 

@@ -242,6 +242,15 @@ record says otherwise, with ``clk`` at 7.52 ns up to record 08 and at 6.66 ns fr
      - 27 tracks on 27 edges over derated capacity, none short of tracks (trial C)
      - not run
      - 947,015 (two-lane, trial C)
+   * - 22_release_1_6
+     - 6ba53fb
+     - SIGNOFF PASS (release), both blocks at both grades, hand-off of both
+     - +0.162 / +1.022 (two-lane), +0.147 / +1.007 (one-lane)
+     - 0
+     - +0.094 (two-lane), +0.092 (one-lane)
+     - not recorded
+     - 0
+     - 947,015 (two-lane), 528,698 (one-lane)
 
 ``signoff.csv`` holds the figures that sign-off's ``--record`` runs wrote, one row a figure of a
 configuration, and the ``record`` check of a release run compares with it. The rows of ``spd_eco`` and
