@@ -173,7 +173,7 @@ The tree builder's options were read (its help for ``clock_tree_synthesis`` and 
 before a fix was chosen. Balancing behind clock gates is always on (``-balance_levels`` is the default),
 and the level table confirms that the builder balances the gated subtrees against each other and against
 the free-running sinks. ``-no_insertion_delay`` would leave out the time behind the design's own gates,
-which is the opposite of what is wanted. ``-max_skew`` bounds the builder's own estimate, which was met.
+which is the opposite of what is wanted. ``-max_skew`` bounds the builder's own estimate, which the builder reported as met (CTS-0912).
 ``repair_clock_tree`` evens out a standing tree, routed or not. It was not tried, because none of its
 options exempts the SRAMs' early clocks. No option makes the builder see changes made after it, so the fixes
 below are flow steps after the builder.
@@ -183,8 +183,8 @@ Trials
 
 Each trial changed only the clock tree stage and the stages after it. It was built with ``make BLOCK=spd
 gds THREADS=8`` in a clean clone whose build folder held copies of release 1.5's stages up to detailed
-placement, so the synthesized netlist (``c1b91b8d8b1b64e0...``) and the placement were release 1.5's. Each was judged first on the flow's estimate after the
-tree (the builder's report and the tree stage's latency report). The clock report's placement mode reads
+placement, so the synthesized netlist (``c1b91b8d8b1b64e0...``) and the placement were release 1.5's.
+Each was judged first on the flow's estimate after the tree (the builder's report and the tree stage's latency report). The clock report's placement mode reads
 the platform's clock wire, not the layers that trial B routes the tree on, so the stage's own report was
 used. The routed trials were measured as above.
 
