@@ -480,8 +480,9 @@ Two-lane block, before and after:
 Not done
 --------
 
-- Sign-off's ``slack``, ``power``, ``electrical`` and ``clocks`` checks ran on every measured trial, its
-  routing, DRC, LVS and antenna checks did not. The figure runs of trial C's layout (with ``--record``)
+- Sign-off's ``slack`` and ``power`` checks ran at both grades of every measured trial, and its
+  ``electrical`` and ``clocks`` checks at 6.66 ns only (``clocks`` passed on all, ``electrical`` on all
+  but A). Its routing, DRC, LVS and antenna checks did not run on the trials. The figure runs of trial C's layout (with ``--record``)
   and the release run make them on the chosen layout (record 22).
 - Trials E, F, H and I were stopped before sign-off's checks, and G equals C. The gating checks of the
   gates (``make gate-checks``) were not run on the trials; the release run makes them at both grades.
