@@ -694,7 +694,8 @@ K-5). The other findings came from the work's own runs (T), record 21 in runs/.
      - The clock report judged slew against the slow library's limit, which no clock pin nears.
      - The report gives the typical corner's worst clock-pin slew against sign-off's 150 ps and names
        sign-off's ``clocks`` and ``electrical`` checks as the judges.
-     - Sign-off ``clocks`` and ``electrical`` on every routed trial and in the release run
+     - Sign-off ``clocks`` and ``electrical`` at 6.66 ns on every measured trial and at both grades in the
+       release run (record 22)
    * - T-1
      - The memory gates hung on each lane trunk after the tree add wire to both SRAM columns, and the
        builder had sized the trunk's driver for its own branch. Lane 0's ``sg13g2_buf_2`` drove 0.229 pF
