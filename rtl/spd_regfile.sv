@@ -367,11 +367,12 @@ module spd_regfile #(
         endcase
     end
 
-    // Hold the read word for the port, loaded on every access
+    // Hold the read word for the port, loaded at the end of the commit cycle: the edge at which a write's
+    // status clears and DROPPED reset take effect, so that a write returns exactly the value it replaces
     spd_clock_gate u_rdata_gate (
         .clk         (clk),
         .rst_n       (rst_n),
-        .enable      (access),
+        .enable      (commit),
         .test_enable (scan_en),
         .gated_clk   (rdata_clk)
     );
