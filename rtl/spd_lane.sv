@@ -420,12 +420,13 @@ module spd_lane #(
         .bist_din  (bist_din)
     );
 
-    // Engine clock, open from a frame take or test start until the units are idle
+    // Engine clock, open from a frame take or test start until the units are idle. An abort clears both
+    // start registers at the edge that would take the start, so a start under an abort opens nothing.
     always_ff @(posedge lane_clk or negedge rst_n) begin
         if (!rst_n) begin
             engine_gate_enable <= 1'b1;
         end else begin
-            engine_gate_enable <= take | test_start | engine_start_q | test_start_q | fft_busy | accum_busy | test_busy;
+            engine_gate_enable <= ((take | test_start) & ~abort) | engine_start_q | test_start_q | fft_busy | accum_busy | test_busy;
         end
     end
 
