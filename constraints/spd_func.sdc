@@ -12,11 +12,13 @@ set port_clock cfg_clk
 set asynchronous_resets 1
 set crossing_bounds 1
 
-# Hold scan off in functional operation
+# Hold scan off: the chip keeps scan_en low in functional operation (integration notes, Modes)
 set_case_analysis 0 [get_ports scan_en]
-# Run the register port on cfg_clk and the resets through their synchronizers
+# Run the register port on cfg_clk and the resets through their synchronizers: test_mode is static and
+# low outside scan test
 set_case_analysis 0 [get_ports test_mode]
-# Give every SRAM to its functional port
-set_case_analysis 0 [get_ports mbist_en]
+# mbist_en is left free. The SRAMs take their BIST ports from registered copies of it, which case analysis
+# would not reach, and it may rise or fall while clk runs: it feeds the memory hold-off registers in each
+# lane through the BIST unit, a path that must meet the BIST bus budget at this period.
 
 source [file join [file dirname [info script]] spd_common.sdc]
