@@ -11,6 +11,8 @@ EQUIV_TOOL_FILES := tools/eqcheck.yaml.in tools/drop_ports.py
 # Simulator command for a file list, in four states, and its options for a gate-level netlist
 SIM_RUN             ?= $(SIM) sim --threads 1 --build-threads 1 --timescale 1ns/1ps
 SIM_NETLIST_OPTIONS ?= -nospecify
+# Option, followed by a folder, that keeps a copy's compiled image for all its runs
+SIM_CACHE_OPTION    ?= --cache
 STA   ?= sta
 
 # The router draws no pictures, so OpenROAD draws them from the DEF
