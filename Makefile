@@ -151,3 +151,4 @@ ci:
 -include flow/eco_layout.mk
 -include scripts/records_abort.mk
 -include tools/records_proof.mk
+-include scripts/directed.mk
