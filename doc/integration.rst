@@ -137,11 +137,12 @@ delivered SPEF. The library is named like the file.
      - ``spd_capture_typ_1p20V_25C.lib``
      - ``spd_capture_fast_1p32V_m40C.lib``
 
-Use the model of the mode that your chip runs, and hold ``scan_en``, ``test_mode`` and ``mbist_en`` as the
-table under Modes gives, since the models carry no arcs from a port that their mode holds constant. The
+Use the model of the mode that your chip runs, and hold ``scan_en`` and ``test_mode`` as the table under
+Modes gives, since the models carry no arcs from a port that their mode holds constant. ``mbist_en`` has its
+setup and hold arcs in every model, because no mode holds it constant. The
 port drivers of the project's constraints are left out, because a driver on a clock port would count into
 every arc and your own drivers take their place. At the ports the ``mbist`` models equal the ``func``
-ones, because the BIST bus is registered in the BIST unit in both modes.
+ones, because the two modes' constraints differ only in their comments.
 
 The models' delay arcs, clock-to-output among them, are nominal delays of the block, while their setup and
 hold values already hold the block's derate. Give the block's instance the derate of 5% early and late on
@@ -443,7 +444,10 @@ ahead of the registers, so that its 5.2 ns read leaves room in the period (desig
 Modes
 -----
 
-Every mode needs its case analysis on the three mode ports. The SDC of each mode sets it.
+Each mode's SDC sets case analysis on ``test_mode`` and ``scan_en`` as the table gives. ``mbist_en`` is
+left free in every mode. It changes while ``clk`` runs, since a rise during a sweep aborts it, and it feeds
+the memory hold-off register beside each lane's SRAMs through the BIST unit, so that path is timed with the
+BIST bus budget at the grade's period. The ``mbist_en`` column gives its level while the mode runs.
 
 .. list-table::
    :header-rows: 1

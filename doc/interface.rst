@@ -322,9 +322,9 @@ Outcome of requests that meet
    * - Case
      - Outcome
    * - a write of 1 to a W1C bit in the cycle in which hardware sets it
-     - the bit stays set
+     - the write returns the bit set and clears it, or returns it clear and the bit stays set
    * - a write to ``DROPPED`` in the cycle in which a frame is dropped
-     - the counter reads 1 afterwards
+     - the drop is counted either in the value that the write returns or in the counter afterwards
    * - a write to a setting or the offset table during a step
      - stored at once; the lanes use it from the next step on
    * - a write to ``OFFSETS`` during a sweep

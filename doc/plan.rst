@@ -510,7 +510,8 @@ The zoom unit's group gates are the exception described below.
    * - zoom step settings gate
      - ``step_start``, on the free-running clock
    * - engine gate
-     - the engine transforms, multiplies, accumulates or tests
+     - the engine transforms, multiplies, accumulates or tests, or a frame take or test start comes without
+       an abort
    * - transform, accumulate unit and coherence test gates (below the engine gate)
      - the unit is busy or starts (table below)
    * - SRAM gate (one per SRAM)
@@ -851,6 +852,11 @@ SRAMs see a local flop rather than one signal from the BIST unit in the east str
 running sweep, discards its records that are not yet in the record buffer, and sets
 ``STATUS.MBIST_ABORT``. While ``mbist_en`` is high a write to ``CTRL.START`` is ignored.
 
+The SDCs set case analysis on ``test_mode`` and ``scan_en`` only. ``mbist_en`` is left free in ``func`` and
+``mbist``, because it changes while ``clk`` runs. Its path from the pin through the BIST unit's hold-off
+term into each lane's hold-off register is timed at the grade's period with the BIST bus's 3.4 ns input
+delay, setup at the slow corner and hold at the fast one.
+
 Scan
 ----
 
@@ -1110,6 +1116,12 @@ Release 1.3 is an all-layer spin. It folds the band mask into the RTL (section B
 units' register groups (section Clock gating), for the workload power of release 1.2's breakdown. Its
 function at the ports equals that of release 1.2's changed layout, cycle for cycle, as the locked bench
 checks.
+
+Release 1.7 changes the RTL of both blocks in two places. The register file loads the read word at the end
+of the commit cycle, the edge at which a write's status clears and the reset of ``DROPPED`` take effect, so
+that a write returns exactly the value it replaces. Each lane's engine gate takes a frame take or a test
+start only without an abort, since the abort clears both start registers at that edge. The directed
+testbench of the verification notes checks both, and the locked bench's cases are unchanged.
 
 Band mask
 ---------

@@ -1442,6 +1442,14 @@ The project's own checks
        copy without the gate's ``record_ready`` term
      - the record arbiter's gate held open, which changes nothing that the watch sees
        (``make records-abort-selftest``)
+   * - ``make directed``
+     - writes of one to ``DONE``, ``MBIST_ABORT`` and ``DROP`` and writes to ``DROPPED`` in each cycle from
+       before the request to after ``cfg_ack`` against the hardware event, and ABORT or a rise of
+       ``mbist_en`` in each cycle from six before to six after a lane's frame take and coherence pass start,
+       with the design's assertions on, at 6.66 and 7.52 ns; it fails where an event is lost, an assertion
+       fires, or the window misses a cycle
+     - the register file's read word loaded at the access edge, and the engine gate's start terms without
+       the abort (``make directed-selftest``), both lines as in release 1.6
    * - ``make spare-resets``
      - every spare flop's reset traces back through buffers and inverter pairs to the synchronized core reset
      - the final layout with one spare flop's reset moved onto a tie-high net (``make spare-resets-selftest``),
@@ -1537,3 +1545,32 @@ estimates the parasitics itself and says so on its parasitics line, and record 2
 figure. The report fails where a register of ``clk`` is not reached by its tree walk, where a
 register's delays by wire, buffer and gate do not add up to its arrival, or where an instance matches no
 unit rule of ``scripts/power_breakdown.py``. The last two were not seen to fail on a bad input.
+
+Release 1.7 checks
+------------------
+
+Release 1.7 changes two lines of RTL and the constraints of ``mbist_en``. The locked bench and its cases
+are unchanged. ``make directed`` runs a directed testbench (``tb/spd_directed_tb.sv``) beside the locked one,
+on each block at both periods, 336 runs a block. Each run compiles once for its copy of the RTL and reuses
+the image.
+
+For the register port, the bench moves the hardware event one ``clk`` edge at a time against a write made
+at a fixed time: the last record beat accepted (``DONE``), a rise of ``mbist_en`` in a sweep with no input
+(``MBIST_ABORT``), and a forced pulse of the lanes' dropped-frame input of the register file (``DROP`` and
+``DROPPED``), since no legal input drops a frame at R = 8. At every position the value returned plus the
+value left must equal the number of events. The runner requires the event in every cycle from the one
+before the access to the one after the commit, from the register file's strobes.
+
+For the lanes, the bench stops a one-step sweep at R = 8 with FRAMES = 1 or 2 by ABORT or by a rise of
+``mbist_en`` at a fixed edge and moves the input stream one cycle a run, so that the stop reaches each lane
+in every cycle from six before to six after its frame take and its coherence pass start, as the lanes'
+probes show. Every assertion of the RTL is on. After each stop it requires ``BUSY`` and ``DONE`` low,
+``MBIST_ABORT`` set only for a rise of ``mbist_en``, and the same records from the next sweep as from a sweep
+without a stop.
+
+On release 1.6's RTL the bench fails 32 of 336 runs on the two-lane block and 20 on the one-lane block: the
+write loses the event in exactly one position of each register case, and ``engine_clock_follows_work``
+fires for a stop in the cycle of the take or of the pass start. ``make directed-selftest`` restores each of
+the two lines in a copy and requires that fault's own message. Only one phase of ``cfg_clk`` against
+``clk`` was run, and saturation of ``DROPPED`` was not tested.
+
