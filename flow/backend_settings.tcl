@@ -24,16 +24,18 @@ set cts_cluster_diameter 160
 set cts_leaf_buffer sg13g2_buf_4
 set cts_max_skew 0.15
 set cts_mend_buffer sg13g2_buf_4
-# The tree's upper nets of the two-lane block run up to 2 mm from the west clock port to the lane engines.
-# On Metal2 and Metal3 (2.5 ohm/um in the kit's clock estimate) their RC set the depth of the tree, so the
-# nets above the leaves are routed, and estimated, on Metal4 and Metal5 (0.63 and 0.68 ohm/um). The
-# one-lane block's tree meets its targets and keeps its layers.
+# The tree's upper nets run up to 2 mm from the west clock port to the lane engines. On Metal2 and Metal3
+# (2.5 ohm/um in the kit's clock estimate) their RC set the depth of the tree and the number of its buffers,
+# so the nets above the leaves are routed, and estimated, on Metal4 and Metal5 (0.63 and 0.68 ohm/um) in
+# both blocks.
 set clock_layers(spd) {Metal4 Metal5}
-# With the gates at their registers, each gate's enable cell follows it, and the buffers before the gates
-# are sized down wherever every sink below keeps its arrival within 10 ps and its slew within the
-# builder's aim, in the two-lane block only
+set clock_layers(spd_one_lane) {Metal4 Metal5}
+# The buffers before the gates are sized down wherever every sink below keeps its arrival within 10 ps and
+# its slew within the builder's aim, in both blocks. In the two-lane block each gate's enable cell also
+# moves beside its gate; in the one-lane block that move raised the workload power by 0.12 mW.
 set enables_beside_gates(spd) 1
 set tree_power_bound(spd) 0.010
+set tree_power_bound(spd_one_lane) 0.010
 set cts_power_slew 0.150
 # Each clock gate stands at the centre of its registers in both blocks (the one-lane block's record gave
 # +0.30 ns of setup at 6.66 ns from it), a master gate at the centre of the gates and registers below it
