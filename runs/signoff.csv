@@ -66,32 +66,32 @@ spd_eco,wire_length_um,4.28882e+06
 spd_one_lane,bench_frame_cycles,4898
 spd_one_lane,bench_window_from_ns,7714.1
 spd_one_lane,bench_window_to_ns,254108
-spd_one_lane,cell_area_um2,531559
+spd_one_lane,cell_area_um2,528429
 spd_one_lane,core_area_um2,1.6287e+06
 spd_one_lane,die_area_um2,1.68611e+06
 spd_one_lane,excepted_endpoints,348
 spd_one_lane,exceptions,22
-spd_one_lane,hold_slack_ns,0.095537
+spd_one_lane,hold_slack_ns,0.070991
 spd_one_lane,max_delays_ns,7.52
 spd_one_lane,period_ns,7.52
-spd_one_lane,power_mw,16.544
-spd_one_lane,setup_slack_ns,1.11989
+spd_one_lane,power_mw,16.2066
+spd_one_lane,setup_slack_ns,1.35412
 spd_one_lane,synth_cells,26694
 spd_one_lane,timed_endpoints,40470
-spd_one_lane,wire_length_um,1.86216e+06
+spd_one_lane,wire_length_um,1.84855e+06
 spd_one_lane_150,bench_frame_cycles,4898
 spd_one_lane_150,bench_window_from_ns,7154.1
 spd_one_lane_150,bench_window_to_ns,225374
-spd_one_lane_150,cell_area_um2,531559
+spd_one_lane_150,cell_area_um2,528429
 spd_one_lane_150,core_area_um2,1.6287e+06
 spd_one_lane_150,die_area_um2,1.68611e+06
 spd_one_lane_150,excepted_endpoints,348
 spd_one_lane_150,exceptions,22
-spd_one_lane_150,hold_slack_ns,0.095537
+spd_one_lane_150,hold_slack_ns,0.070991
 spd_one_lane_150,max_delays_ns,6.66
 spd_one_lane_150,period_ns,6.66
-spd_one_lane_150,power_mw,18.6497
-spd_one_lane_150,setup_slack_ns,0.259887
+spd_one_lane_150,power_mw,18.2689
+spd_one_lane_150,setup_slack_ns,0.494118
 spd_one_lane_150,synth_cells,26694
 spd_one_lane_150,timed_endpoints,40470
-spd_one_lane_150,wire_length_um,1.86216e+06
+spd_one_lane_150,wire_length_um,1.84855e+06
