@@ -30,6 +30,13 @@ supply straps and constraints. Its registers' clock arrivals at the slow corner 
 clock against release 1.5's views must take the new ones. The one-lane block is release 1.5's layout byte
 for byte. The hand-off figures are in record 22.
 
+Release 1.7 lays out both blocks again, with the same outlines, pins and supply straps, from RTL that mends
+the register file's read word and the engine gate under an abort. Its constraints leave ``mbist_en`` free
+in every mode (section Modes), so the views time it like the other BIST bus inputs and your chip's timing
+must meet its 3.4 ns budget in ``func`` and ``mbist`` too. The clock arrivals changed with the new trees:
+at the slow corner the two-lane block's registers see ``clk`` from 2.245 to 2.738 ns and the one-lane block's
+from 1.849 to 2.222 ns, and the views carry both. The hand-off figures are in record 24.
+
 Every figure below comes from the sign-off and hand-off runs of release 1.1 (runs/, record 10), made on the
 layout built for the 150 MHz grade at commit ``bfe2a52``, unless a row says otherwise. The outline, the pins,
 the supply straps and the constraints are unchanged since, and the timing and power figures of later
@@ -583,6 +590,8 @@ Not verified yet
 * The hand-off's slack and model comparisons were made at the 150 MHz grade's period only.
 * Path exceptions with ``-through`` or ``-to`` are missing from the models, as described under Timing
   models. No other exception was looked for in the models.
+* The model comparison leaves ``mbist_en`` out with the other mode ports. The ``func`` and ``mbist`` models
+  carry its arcs, but they have not been compared with flat timing.
 * ``make power`` does not record its commit. The hand-off ties its figures to the signed-off layout by
   the DEF's sha256 and to the grade by the core period, and the sign-off figures to the commits whose
   files equal the report's inputs.

@@ -251,6 +251,24 @@ record says otherwise, with ``clk`` at 7.52 ns up to record 08 and at 6.66 ns fr
      - not recorded
      - 0
      - 947,015 (two-lane), 528,698 (one-lane)
+   * - 23_status_clears_stops_and_mbist_en
+     - 6589658
+     - GDS of both blocks (the mended RTL, four one-lane tree trials, figures by sign-off's checks)
+     - +0.071 / +0.931 (two-lane), +0.494 / +1.354 (one-lane, trial D)
+     - 0
+     - +0.097 (two-lane), +0.071 (one-lane, trial D)
+     - not recorded
+     - not run
+     - 954,311 (two-lane), 528,429 (one-lane, trial D)
+   * - 24_release_1_7
+     - 6589658
+     - SIGNOFF PASS (release), both blocks at both grades, hand-off of both
+     - +0.071 / +0.931 (two-lane), +0.494 / +1.354 (one-lane)
+     - 0
+     - +0.097 (two-lane), +0.071 (one-lane)
+     - not recorded
+     - 0
+     - 954,311 (two-lane), 528,429 (one-lane)
 
 ``signoff.csv`` holds the figures that sign-off's ``--record`` runs wrote, one row a figure of a
 configuration, and the ``record`` check of a release run compares with it. The rows of ``spd_eco`` and
