@@ -197,23 +197,26 @@ The port uses a four-phase handshake on ``cfg_clk``:
    returns ``cfg_ack`` high for one ``cfg_clk`` cycle. For a read, ``cfg_rdata`` holds the read word in
    that cycle, and keeps it until the next access completes.
 3. The master drops ``cfg_req`` after ``cfg_ack``. The port takes a new request only after it has seen
-   ``cfg_req`` low, so a request held high after its acknowledge is not served twice.
+   ``cfg_req`` low, so a request held high after its acknowledge is not served twice unless a reset ends
+   while it is held (see below).
 
-A request takes 6 to 7 ``cfg_clk`` cycles from ``cfg_req`` to ``cfg_ack``, depending on the phase of the
-two clocks. For a write, ``cfg_rdata`` in the ``cfg_ack`` cycle holds the addressed register's value from
-before the write. The master may hold
-``cfg_req`` low for any time between requests.
+The master samples ``cfg_ack`` high at the 6th or 7th rising edge of ``cfg_clk`` after the edge at which it
+raised ``cfg_req``, depending on the phase of the two clocks. For a write, ``cfg_rdata`` in the ``cfg_ack``
+cycle holds the addressed register's value from before the write. The master may hold ``cfg_req`` low for
+any time between requests.
 
 While ``cfg_rst_n`` is low, or while the core is in reset, the port gives no ``cfg_ack``. A core reset
 also withdraws the port's request in progress. If the master still holds ``cfg_req`` high when the core
-reset ends, the port captures it again and the core serves it once. Since no register access has a side
-effect beyond its own write, and status bits are cleared by writing one, such a repeated access is
-harmless. A register port reset while a write is on its way to the core leaves the held address and data
-unchanged, so the core writes either nothing or exactly the requested word. If both resets meet a write
-in flight, the core reset wins and the register holds its reset value.
+reset ends, the port captures it again and the core serves it once. A ``START`` served this way starts a
+sweep with the registers' reset values: one entry, offset word 0, one frame, ``FLOOR`` 0. A register port
+reset while a write is on its way to the core leaves the held address and data unchanged, so the core
+writes either nothing or exactly the requested word. If both resets meet a write in flight, the core reset
+wins and the write in flight is lost; a request still held when both resets have ended is served as
+below.
 
 After either reset the port is ready to capture a request. A request that the master holds high through a
-register port reset is captured once the reset ends and is served once.
+register port reset is captured once the reset ends and is served once. A request still held high after
+its ``cfg_ack`` when either reset ends is taken as a new one, served again and acknowledged again.
 
 Registers
 ---------
@@ -348,7 +351,10 @@ Memory BIST bus
 
 With ``mbist_en`` high, the bus drives every SRAM's BIST port. The bus inputs are registered at the
 block's edge. After a change of ``mbist_en``, the bus may issue its first access 4 cycles later: the
-block holds every memory enable low until three delayed copies of ``mbist_en`` agree.
+block holds every memory enable low until three delayed copies of ``mbist_en`` agree. After a core reset,
+the bus may issue its first access 6 cycles after ``rst_n`` rises: the copies restart from low, so the
+block ignores the accesses sampled at the first four ``clk`` edges after ``rst_n`` rises and serves them
+from the fifth.
 
 ``mbist_sel`` selects a memory as ``4 * lane + m``, with ``m`` 0 for ``u_frame_ping``, 1 for
 ``u_frame_pong``, 2 for ``u_acc_cross`` and 3 for ``u_acc_mag``. A cycle with ``mbist_wen`` high writes
@@ -359,17 +365,22 @@ one access every cycle, and ``mbist_wen`` with ``mbist_ren`` in one cycle is a w
 
 If ``mbist_ren`` is high at rising edge ``t`` of ``clk``, then ``mbist_rvalid`` is high and
 ``mbist_rdata`` holds the read word from edge ``t + 4`` to edge ``t + 5``, so the hub samples them at edge
-``t + 5``. ``mbist_rvalid`` is low in every other cycle. With ``mbist_en`` low, ``mbist_rvalid`` is low and
-the other bus inputs are ignored. A read or write issued in the cycles in which the memory enables are
-held, after a change of ``mbist_en``, is ignored and gives no ``mbist_rvalid``.
+``t + 5``. ``mbist_rvalid`` is low in every other cycle. With ``mbist_en`` low, the other bus inputs are
+ignored, but a read issued with ``mbist_en`` high is answered even if ``mbist_en`` falls before ``t + 5``.
+A read or write issued in the cycles in which the memory enables are held, after a change of
+``mbist_en``, is ignored and gives no ``mbist_rvalid``. A core reset loses a write sampled at the last
+rising edge of ``clk`` before ``rst_n`` falls (one sampled an edge earlier is kept), and every read still
+on its way: it gives no ``mbist_rvalid`` for them.
 
 Resets and mode changes
 -----------------------
 
 The minimum reset lengths and the effect of each reset are in the design specification. No port accepts
 a transfer while the logic behind it is in reset: ``tready`` is low during the core reset, and
-``cfg_ack`` is never given while either reset is in effect. The first access after a reset can be made
-in the first cycle after the reset ends. It is served once the reset synchronizers have released.
+``cfg_ack`` is never given while either reset is in effect. On the ports with a handshake, the first
+transfer after a reset can be made in the first cycle after the reset ends, and it is served once the
+reset synchronizers have released. The BIST bus has no flow control: its first access after a core reset
+is given in section Memory BIST bus.
 
 One-lane block
 --------------
